@@ -105,13 +105,11 @@ set_input_delay  {*}$scan_reference -min 1000 $scan_inputs
 set_output_delay {*}$scan_reference -max 5000 $scan_outputs
 set_output_delay {*}$scan_reference -min 0    $scan_outputs
 
-# In functional mode the chip ties scan_in and leaves scan_out open, and
-# the sign-off's func mode times them against the mean core_clk arrival
-# with the PCIe budget. The flow carries that budget as well, so that the
-# chain heads get the hold repair that func mode asks for.
-set scan_func_inputs [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_reference -max 355 -add_delay $scan_func_inputs
-set_input_delay  {*}$core_reference -min 25  -add_delay $scan_func_inputs
+# In functional mode the chip leaves scan_out open, and the sign-off's func
+# mode times it against the mean core_clk arrival with the PCIe budget. The
+# flow carries that budget as well. scan_in is tied low in functional use
+# and held at 0 by case analysis in func mode, so it has no functional
+# budget here.
 set_output_delay {*}$core_reference -max 355 -add_delay $scan_outputs
 set_output_delay {*}$core_reference -min -20 -add_delay $scan_outputs
 

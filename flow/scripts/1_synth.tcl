@@ -22,4 +22,19 @@ proc dfflibmap {args} {
   yosys_command dfflibmap {*}$args
 }
 
+# Flop arrays
+# The stock script's coarse pass (memory -nomap) merges the words of a flop
+# array into wide rows and renames their flops, so that the sign-off's
+# equivalence check can no longer pair them with the RTL's registers. The
+# arrays are mapped word by word once, ahead of that pass, so that each flop
+# keeps its array word's name.
+proc synth {args} {
+  if {![info exists ::arrays_mapped]} {
+    yosys_command proc
+    yosys_command memory -nowiden -nordff
+    set ::arrays_mapped 1
+  }
+  yosys_command synth {*}$args
+}
+
 source $::env(SCRIPTS_DIR)/synth.tcl
