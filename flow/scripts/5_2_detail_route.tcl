@@ -17,9 +17,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The router writes nothing until it stops. On r13 its first iteration
 # took 57 minutes and left 91,603 violations on the guides of a global
-# route with 1,829 overflowed edges. The search is bounded at that first
-# iteration until placement brings the overflow down, so that fill, GDS
-# and sign-off are reached within a working day.
+# route with 1,829 overflowed edges. The search is bounded until placement
+# brings the overflow down, so that fill, GDS and sign-off are reached
+# within a working day. The bound counts inclusively: -droute_end_iter 1
+# runs iterations 0 and 1.
 set route_args [list \
   -output_drc $report_dir/5_2_route_drc.rpt \
   -droute_end_iter 1 \
