@@ -25,7 +25,9 @@ PROJECT_MODELS = [
     os.path.join(REPOSITORY, "tb", "models", "fakeram7_64x28.v"),
 ]
 CHAIN_COUNT = 32
-PHYSICAL_CELLS = "TAPCELL_ASAP7_75t_L"
+# Cells with no logic: taps, and the fillers of the final stage
+PHYSICAL_CELLS = " ".join(["TAPCELL_ASAP7_75t_L"] + [f"FILLER{size}_ASAP7_75t_{vt}"
+                                                     for size in ("", "xp5") for vt in ("L", "R", "SL")])
 
 # Liberty groups and the file suffix of each, as the flow reads them
 LIBERTY_GROUPS = [("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"),
