@@ -83,9 +83,12 @@ def um_box(rect, dbu):
 
 
 def utilization(block, outline):
+    # Filler cells (CORE SPACER) only fill the rows of a final layout
     area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
+        if master.getType() == "CORE_SPACER":
+            continue
         area += master.getWidth() * master.getHeight() / outline.dbu ** 2
     return 100.0 * area / outline.core_area
 
