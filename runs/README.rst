@@ -28,6 +28,7 @@ r10    8d39a36        detailed place   -54.3 / 359.9    -450         -11.2 FF  n
 r11    739c48a        detailed place   -5.9 / 211.6     -32          -13.3 FF  n/a       n/a     19,255     129,701
 r12    739c48a        global route     -287.0 / -13.4   -55,552      -93.6 FF  1,222     n/a     25,535     n/a
 r13    262f4c0        detailed route   -44.9 / 2.3      -5,944       +6.3 FF   1,829     28,638  n/a        159,430
+r14    262f4c0        detailed route   -42.5 / 5.9      -217         +1.0 FF   1,302     75,042  36,389     154,595
 =====  =============  ===============  ===============  ===========  ========  ========  ======  =========  =========
 
 Area is standard-cell area, macros excluded (11,324 um2 for the nine SRAMs).
@@ -39,7 +40,10 @@ parasitics without repair. r13's timing is after the tree and its repair,
 and its overflow is that of its global route, which runs without repair
 since c93de55. Its DRC figure is the router's count after its second
 iteration; instances are counted on the database after the trees, taps
-included.
+included. r14's timing is after the tree and its repair; its DRC figure is
+the router's count after its first iteration, the second having been stopped
+by the kernel for memory halfway; its area and instances are after the
+trees.
 
 Records:
 
@@ -57,7 +61,10 @@ Records:
 - ``r12_scan_order.rst``: r12, scan chains reordered along the clock
   trees, repair after the tree, global and detailed routing.
 - ``r13_power_on_fix.rst``: r13, the run from synthesis after the power-on
-  fix, the skew trim trial and the mutant survivors.
+  fix, the skew trim trial, the mutant survivors and the first whole
+  sign-off run.
+- ``r14_corner_eco.rst``: r14, corner density, flop arrays by word, the
+  placement trials at the corner and the repair on r13's routed database.
 - ``r04_placer_repair.rst``: why the placer's own repair was made virtual,
   and the placed figures of r05, whose global placement was neither timing-
   nor routability-driven.

@@ -361,13 +361,46 @@ registers (init_* of the read splitter), recoded state machines
 (plan_state, action, shift_hot) and 24 window_data bits. The change
 reruns every stage, so it waits for the next run from synthesis.
 
+Whole sign-off run
+==================
+
+``make signoff`` at 3ef5512 (every stage's inputs unchanged since r13 was
+built, so only the sign-off ran; eight threads, 4 h 42 min) ran every
+check of ``signoff run`` to its verdict, SIGNOFF FAIL:
+
+.. code-block:: text
+
+   passed       lock, size, design, structure, bench, coverage, equiv,
+                mutants, grid, placement, goals
+   failed only  gatesim, crossings, macros, power, ir, corners,
+   on a stale   parasitics, sdc, constrained, exceptions: each passed its
+   pending row  items, and its row in signoff/pending named a miss that
+                was gone ("nothing fails under the pending row")
+   open         rtl, routing, drc, lvs, slack, clocks, electrical, record
+   N/A          frozen, antenna, rebuilt, levels, faults
+
+Figures: setup -471.2 ps SS, -172.3 ps TT, -37.3 ps FF; hold -97.1 ps SS,
+-110.5 ps TT, -115.9 ps FF; shift setup +850.6 ps; power 95.2 mW at TT
+(40.4 mW of it the SRAMs as locked, clock 22.4 mW, leakage 1.6 mW); IR
+drop 1.48% (10.3 mV); clock latency 590.6 ps and skew 195.0 ps; eth_clk
+port registers spread 96.3 ps; clock-pin slew 296.3 ps at TT; 2,339 pins
+over the 320 ps slew limit at SS; 5,058 shorts in the routing check and
+664 in LVS; DRC as above on the same 180 windows; wire 1,488,926 um. The
+crossings entry for scan_out, naming r13's chain ends, passed.
+
+Of the project's own checks, the X-check passed; the scan shift
+simulation stopped on the final layout's filler cells, which the netlist
+writer kept. With fillers left out as well as taps
+(``scripts/scan_shift_sim.py`` since 53ea04e) it passed on the same final
+database: 32 chains of up to 1,115 flops, 1,179 cycles, 0 wrong bits
+(Verilator build 369 s). The SLVT share of the final layout is 18.85%
+(limit 32%). The floorplan check counted the fillers as placed cells
+(99.1% of the L); without them (``scripts/check_floorplan.py`` since
+042573b) the placed utilization is 58.7% and every item passes.
+
 Not run
 =======
 
-The full sign-off (make signoff) has not been run on r13's final layout;
-its function checks (bench, coverage, mutants, gatesim, rtl) were left
-out of the first run on it for time. Before the next route: map flop
-arrays word by word in synthesis, drop scan_in's functional budget from
-the flow SDC as func.sdc now holds scan_in low, bring the overflow at the
-inner corner of the L down at placement, and repair timing by ECO on the
-routed database.
+The repair and routing of changed nets on the routed database, which r14
+adds to the flow, did not run in r13 itself (see ``r14_corner_eco.rst``
+for the trial on r13's database).

@@ -62,9 +62,9 @@ reason = "request and acknowledge handshake of the eth-side clear, each level th
 # Scan chain ends
 [[crossing]]
 scheme = "other"
-from   = ["u_frame_store.storage", "u_mac_rx_port.u_skid.arrival_data", "u_mac_rx_port.u_skid.skid_data"]
+from   = ["u_frame_store.storage", "u_mac_rx_port.u_skid.arrival_data", "u_mac_tx_port.skid_beat", "u_mac_tx_port.mac_tx_data"]
 to     = ["scan_out"]
-reason = "eth-domain flops that end scan chains drive scan_out, which is timed against core_clk in functional mode but left open by the chip and used only in shift; the chain ends follow the placement (these are r13's)"
+reason = "eth-domain flops that end scan chains drive scan_out, which is timed against core_clk in functional mode but left open by the chip and used only in shift; the chain ends follow the placement (these are r14's)"
 
 # Storage words
 [[crossing]]

@@ -13,31 +13,34 @@ L-shaped outline whose northeast quarter belongs to the MAC and PCS.
 ![Placed block, cells coloured by unit, SRAMs dark grey, pins red](doc/layout_placed.png)
 ![Routed block of run r13, metal M2 to M7 of the GDS, grid straps included](doc/layout_routed.png)
 
-The design is **not signed off**. Run r13 (262f4c0, with the power-on fix of
-the settings transfer) places with both clocks met at the slow corner on
-placement estimates (core_clk +0.9 ps, eth_clk +253.9 ps). After the clock
-trees, the scan reorder along them and timing repair, core_clk misses by
-44.9 ps, and hold is met with 11,208 buffers. Global routing leaves 1,829
-overflowed edges, most of them at the inner corner of the L
-(`runs/r13_congestion.png`), and on its parasitics without repair core_clk
-misses by 465.2 ps and hold by 111.5 ps at FF. Repair on those parasitics
-was too slow to finish (run r13) and moves to an ECO on the routed database.
-Detailed routing of r13 is the first of this block: with ten threads and
-swap space beside the machine's 47 GB it peaks near 48 GB, and its first
-iteration (56 minutes) leaves 91,603 violations, spread over M2 to M7 rather
-than only at the corner, and its second 28,638, where the stage's bound
-stops it. Fill, the final database and the GDS follow
-(`doc/layout_routed.png`). On OpenRCX parasitics of the final database,
-without repair since the trees, core_clk misses by 471.2 ps, eth_clk by 33.0
-ps and hold by 115.4 ps at FF. A first sign-off of the final layout passes
-size, structure, antenna, equivalence, grid and placement; the crossings
-check missed the scan_out entry after the scan reorder moved the chain ends,
-and its other checks had not ended when this was written (run r13). The
-gate-level bench passed on r12's netlist after the trees. The RTL comparison
-fails because synthesis renames the words of flop arrays (see
-`signoff/pending`). The clock trees miss their skew and insertion targets.
-The block is 2.6 times its planned size. The design is flat, so flat timing
-across a hierarchy does not apply.
+The design is **not signed off**. The last whole sign-off, `make signoff`
+on run r13's final layout (flow and RTL of 3ef5512, RTL 262f4c0), ran every
+check to its verdict. It passes lock, size, design, structure, bench,
+coverage, mutants, equivalence, crossings, gate-level simulation, grid,
+placement, macros, power (95.2 mW at TT), IR drop (1.48%), corners,
+parasitics, sdc, constrained and exceptions. It fails on timing, clocks,
+electrical rules, routing, DRC and LVS, and on the RTL comparison; each
+is listed with its figure and cause in `signoff/pending`. On that layout,
+with no repair since the clock trees, core_clk misses setup by 471.2 ps at
+SS and hold by 115.9 ps at FF; the detailed route, bounded at two
+iterations, leaves 5,058 shorts, mostly below the inner corner of the L,
+where global routing overflows. The RTL comparison fails because synthesis
+renamed the words of flop arrays.
+
+Run r14 (flow of the commit that adds `runs/r14_corner_eco.rst`) holds the
+cell density low at the inner corner during global placement, maps flop
+arrays word by word in synthesis, and adds two stages after detailed
+routing that repair timing on the routed database and route the changed
+nets. Placement meets the timing bar (core_clk -16.7 ps, eth_clk +318.1
+ps); global routing after the trees overflows on 1,302 edges (r13: 1,829),
+and the first detailed-route iteration leaves 75,042 violations (r13:
+91,603). Its second iteration was stopped by the kernel for memory, so r14
+has no routed database yet. The repair stage, tried on r13's routed
+database, took core_clk from -471.2 to -49.1 ps and hold to +8.0 ps at
+both corners (extracted parasitics, placement estimates on changed nets);
+its routing stage has not yet run to its end. The clock trees miss their
+skew and insertion targets. The block is 2.6 times its planned size. The
+design is flat, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
@@ -46,16 +49,15 @@ with their figures in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, placed, 5% OCV | within 5% of 888.9 ps (-44 ps) at placement, 0 at sign-off | +0.9 ps at placement (bar met); -44.9 ps after the clock trees and repair; -465.2 ps on global-route parasitics and -471.2 ps on OpenRCX parasitics of the routed block, both without repair (r13) | r13, 262f4c0 |
-| eth_clk setup at SS, placed | as above, 1176.5 ps | +253.9 ps placed, +2.3 ps after the trees and repair, -33.0 ps on OpenRCX parasitics of the routed block without repair | r13, 262f4c0 |
-| Hold at SS, TT, FF inside 10% of cell area | met | flow SDC after the trees: met with 8 ps margin (+8.9 ps SS, +6.3 ps FF), 11,208 hold buffers (+2.3% area); routed without repair: -115.4 ps at FF (flow, OpenRCX) and -97.1 ps in shift mode at SS (sign-off's extraction) | r13, 262f4c0 |
-| core_clk skew, insertion at SS | 80 ps, 350 ps | 93.9 ps, 518.0 ps over 25,231 sinks, placement estimate (neither met) | r12, 739c48a |
-| eth_clk skew, insertion at SS | 80 ps, 350 ps | 117.3 ps, 472.9 ps over 9,749 sinks, placement estimate (neither met) | r12, 739c48a |
+| core_clk setup at SS, placed, 5% OCV | within 5% of 888.9 ps (-44 ps) at placement, 0 at sign-off | r14: -16.7 ps at placement (bar met), -42.5 ps after the trees and repair, -635.0 ps on global-route parasitics without repair. r13 sign-off of the routed block: -471.2 ps (SS), -172.3 ps (TT), -37.3 ps (FF), no repair since the trees; the repair stage took r13 to -49.1 ps (trial, routing of the changed nets not run) | r14 and r13 (sign-off at 3ef5512), 262f4c0 |
+| eth_clk setup at SS, placed | as above, 1176.5 ps | r14: +318.1 ps placed, +5.9 ps after the trees; r13 routed: -33.0 ps (flow, OpenRCX), +27.6 ps after the repair trial | r14, r13, 262f4c0 |
+| Hold at SS, TT, FF inside 10% of cell area | met | r13 sign-off of the routed block: -97.1 ps SS, -110.5 ps TT, -115.9 ps FF (scan SI pins), no repair since the trees; after the trees 11,208 hold buffers (r14: 10,983); the repair trial on r13's routed database: +8.0 ps at SS and FF with 1,753 more buffers | r13 (sign-off at 3ef5512), r14 |
+| core_clk and eth_clk skew, insertion at SS | 80 ps, 350 ps | sign-off of r13's routed block: skew 195.0 ps, mean latency 590.6 ps over both; eth_clk port registers spread 96.3 ps (limit 58.8); clock-pin slew 296.3 ps at TT (limit 60) on 507 pins (none met) | r13 (sign-off at 3ef5512) |
 | Scan chains | 32, balanced within one flop, lockup at each domain change | 32 chains of 1,114 to 1,115 flops, 2 lockups, reordered along the clock trees (5,129 leaf changes, 110.9 mm of scan wire); shift simulation passes on r12 after the trees | r12, 739c48a |
-| Starting utilization over the L | 53% | 53.1% after the scan swap, 53.9% placed | r13, 262f4c0 |
-| SLVT share of instances | at most 32% | 21.54% of the placed cells | r11, 739c48a |
-| Instances | about 50,000 (limit ceiling 100,000 cells) | 129,701 at the floorplan (not met: flop storage of 256-bit beats) | r11, 739c48a |
-| Routing on M1 to M7, DRC, LVS, IR drop 3% | clean, 3% | global route 1,829 overflowed edges; detailed route 28,638 router violations after its second iteration, where the stage stops; GDS written; DRC on 180 of 900 windows: 15 rules fail (M4.S.2 840 markers the most), at the inner corner; LVS and IR not yet read | r13, 262f4c0 |
+| Starting utilization over the L | 53% | 53.1% after the scan swap, 58.7% on the final layout without fillers (bar 60%) | r13, 262f4c0 |
+| SLVT share of instances | at most 32% | 18.85% on the final layout | r13 (own check at 3ef5512) |
+| Instances | about 50,000 (limit ceiling 100,000 cells) | 125,144 at the floorplan, 154,595 after the trees (not met: flop storage of 256-bit beats) | r14, 262f4c0 |
+| Routing on M1 to M7, DRC, LVS, IR drop 3% | clean, 3% | r13 sign-off: 5,058 shorts and 37 of 40 routing items failing; DRC on 180 of 900 windows: 15 rules fail (M4.S.2 840 the most), below the inner corner; LVS: 664 shorts; IR drop 1.48% (met); power 95.2 mW at TT. r14: global route 1,302 overflowed edges (r13 1,829), 75,042 router violations after the first iteration (r13 91,603) | r13 (sign-off at 3ef5512), r14 |
 | Egress line rate (`bench_egress_util_pct`) | at least 99% | 99.97% | bench workload, 739c48a |
 | Ingress line rate (`bench_ingress_util_pct`) | at least 99% | 99.54% | bench workload, 739c48a |
 | Completion latency, last reorder write to pcie_tx | at most 10 core cycles | 8.6 to 9.3 cycles | bench latency, 739c48a |
@@ -78,7 +80,7 @@ Icarus Verilog, Python 3 with pytest, and rumur for `make model`.
 | `make ci` | the test command: model tests, sign-off of lock, design, bench, mutants and coverage, the X-check, the flow through detailed placement with its checks, and the early sign-off of the placed database |
 | `make synth` | ORFS synthesis with inferred clock gates |
 | `make place` | floorplan on the L, macros, pins, power grid, scan swap, global placement, scan chains and detailed placement |
-| `make cts`, `make route`, `make final` | clock trees and timing repair, global and detailed routing, fill, final database and GDS |
+| `make cts`, `make route`, `make eco`, `make final` | clock trees and timing repair; global and detailed routing; timing repair on the routed database and routing of the changed nets; fill, final database and GDS |
 | `make signoff` | the full sign-off of the final layout and the project's own checks (scan shift, X-check, hold report, clock report, SLVT share, floorplan) |
 | `make scan-shift` | the scan shift simulation through every chain of the placed design |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
