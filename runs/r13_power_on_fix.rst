@@ -396,7 +396,15 @@ database: 32 chains of up to 1,115 flops, 1,179 cycles, 0 wrong bits
 (Verilator build 369 s). The SLVT share of the final layout is 18.85%
 (limit 32%). The floorplan check counted the fillers as placed cells
 (99.1% of the L); without them (``scripts/check_floorplan.py`` since
-042573b) the placed utilization is 58.7% and every item passes.
+042573b) the placed utilization is 58.7% and every item passes. The hold
+report (func at SS, TT and FF) counts 11,208 hold buffers, 3.22% of the
+standard-cell area, and fails on slack (-97.1, -110.5 and -115.9 ps). The
+clock report, run beside the sign-off with three sessions at a time, gives
+at func SS core_clk skew 195.0 ps and insertion 609.9 ps (25,235 sinks)
+and eth_clk 142.4 and 559.0 ps (9,749 sinks); the SRAM clock pins arrive
+at 440 to 492 ps. The shift sessions of the hold report and the
+sequential clock report of ``make signoff`` were still running when the
+run was stopped to record it.
 
 Not run
 =======

@@ -51,8 +51,8 @@ with their figures in `signoff/pending`.
 |---|---|---|---|
 | core_clk setup at SS, placed, 5% OCV | within 5% of 888.9 ps (-44 ps) at placement, 0 at sign-off | r14: -16.7 ps at placement (bar met), -42.5 ps after the trees and repair, -635.0 ps on global-route parasitics without repair. r13 sign-off of the routed block: -471.2 ps (SS), -172.3 ps (TT), -37.3 ps (FF), no repair since the trees; the repair stage took r13 to -49.1 ps (trial, routing of the changed nets not run) | r14 and r13 (sign-off at 3ef5512), 262f4c0 |
 | eth_clk setup at SS, placed | as above, 1176.5 ps | r14: +318.1 ps placed, +5.9 ps after the trees; r13 routed: -33.0 ps (flow, OpenRCX), +27.6 ps after the repair trial | r14, r13, 262f4c0 |
-| Hold at SS, TT, FF inside 10% of cell area | met | r13 sign-off of the routed block: -97.1 ps SS, -110.5 ps TT, -115.9 ps FF (scan SI pins), no repair since the trees; after the trees 11,208 hold buffers (r14: 10,983); the repair trial on r13's routed database: +8.0 ps at SS and FF with 1,753 more buffers | r13 (sign-off at 3ef5512), r14 |
-| core_clk and eth_clk skew, insertion at SS | 80 ps, 350 ps | sign-off of r13's routed block: skew 195.0 ps, mean latency 590.6 ps over both; eth_clk port registers spread 96.3 ps (limit 58.8); clock-pin slew 296.3 ps at TT (limit 60) on 507 pins (none met) | r13 (sign-off at 3ef5512) |
+| Hold at SS, TT, FF inside 10% of cell area | met | r13 sign-off of the routed block: -97.1 ps SS, -110.5 ps TT, -115.9 ps FF (scan SI pins), no repair since the trees; 11,208 hold buffers, 3.22% of cell area (r14: 10,983); the repair trial on r13's routed database: +8.0 ps at SS and FF with 1,753 more buffers | r13 (sign-off at 3ef5512), r14 |
+| core_clk and eth_clk skew, insertion at SS | 80 ps, 350 ps | routed block, func SS: core_clk skew 195.0 ps, insertion 609.9 ps over 25,235 sinks; eth_clk 142.4 ps, 559.0 ps over 9,749 sinks; eth_clk port registers spread 96.3 ps (limit 58.8); clock-pin slew 296.3 ps at TT (limit 60) on 507 pins (none met) | r13 (sign-off and own clock check at 3ef5512) |
 | Scan chains | 32, balanced within one flop, lockup at each domain change | 32 chains of 1,114 to 1,115 flops, 2 lockups, reordered along the clock trees (5,129 leaf changes, 110.9 mm of scan wire); shift simulation passes on r12 after the trees | r12, 739c48a |
 | Starting utilization over the L | 53% | 53.1% after the scan swap, 58.7% on the final layout without fillers (bar 60%) | r13, 262f4c0 |
 | SLVT share of instances | at most 32% | 18.85% on the final layout | r13 (own check at 3ef5512) |
