@@ -381,13 +381,15 @@ above the row. The macro pins are on the west face (M4), so each pair is one mac
 west), facing a shared pin channel that holds 14.15 um of rows between two
 0.54 um macro halos. The channel holds the
 pair's interface registers and hold buffers, and opens north into the band.
-Neighbouring pairs stand back to back with no rows between them, because rows
-narrower than 14 um beside a macro get no tap cells.
+The two pairs of a bank stand back to back with no rows between them, because
+rows narrower than 14 um beside a macro get no tap cells.
 
-A pair is 2 x 16.72 + 15.23 = 48.7 um wide and the row is 194.7 um. It is flush
-with the east and south core edges, with the replay pairs to the west and the
-reorder pairs to the east, which leaves W - 2m - 194.7 um of the south edge
-(44 um at the plan's W, 129 um at W = 327.8 um) free for the APB and scan
+A pair is 2 x 16.72 + 15.23 = 48.7 um wide. The two reorder pairs are flush
+with the east and south core edges, and the two replay pairs end at the x of
+the inner corner (W/2 - m), so that the row is broken into two banks of
+97.3 um with 49 um of full-height logic between them, right below the inner
+corner. At W = 292.7 um the replay bank starts at x = 46.8 um, which leaves
+44.7 um of the south edge west of the row for the APB and scan
 pins and the PCIe transmit port. The tag table is flush with the west core
 edge, centred on y = W/2 and mirrored so that its pins face east into the
 logic, between the splitter that writes it and the completion builder that
@@ -418,6 +420,15 @@ Band above the row, west, and SW corner    completion builder, tag table, pcie_t
 
 Placement density per region is read at the first global placement, and the
 arrangement is revised from that picture and the congestion map.
+
+With the row unbroken from the inner corner to the east edge, the SE quarter
+was joined to the rest of the block only by the band above the row, 60 um
+high at W = 292.7 um. About 2,600 nets crossed that band's west end, the
+completion builder's 4,254 nets to the reorder pipeline among them, and
+global routing overflowed there (run r14: 1,302 edges after the trees). With
+the gap between the banks, the crossing below the corner has the full arm's
+height, and the same netlist placed without trees overflowed on 17 edges
+(run r15).
 
 6.4 Pins
 --------
