@@ -135,12 +135,15 @@ run that covers it. Each result names the commit or run that gave it.
      - Macros along the NW north edge leave a 26 um entry for a 265-pin bus,
        one pin every 0.1 um.
      - medium
-     - One macro row along the south edge in mirrored pairs with channels
-       opening north. No pin faces a macro, pin pitch at least 0.2 um, a row
-       within 5 um of every pin.
+     - Macros along the south edge in mirrored pairs with channels opening
+       north, in two banks with a full-height gap below the inner corner.
+       No pin faces a macro, pin pitch at least 0.2 um, a row within 5 um
+       of every pin.
      - floorplan and pin placement run, CI floorplan check (pin sides, pitch,
        row distance), density per region at global placement
-     - pass, floorplan check on run r07; density per region not read
+     - pass, floorplan check on run r07 and on run r15; density per region
+       read at global placement and global route in runs r13 to r15 (the
+       unbroken row overflowed at the inner corner, the two banks did not)
    * - R12
      - An early SRAM clock of 30 to 40 ps stated at FF becomes 54 to 72 ps
        at SS, giving 69 to 87 ps of skew against 80 ps.

@@ -374,23 +374,24 @@ a placement blockage and an obstruction on every routing layer cover it.
 6.2 Macro row and channels
 --------------------------
 
-An arm is W/2 wide, 122 um at the plan's W and 164 um at W = 327.8 um, less
-than two macro heights (168 um). The eight large macros therefore form one
-row along the south edge, and the logic uses the NW quarter and the band
-above the row. The macro pins are on the west face (M4), so each pair is one macro mirrored (MY, pins east) and one in R0 (pins
-west), facing a shared pin channel that holds 14.15 um of rows between two
-0.54 um macro halos. The channel holds the
-pair's interface registers and hold buffers, and opens north into the band.
-The two pairs of a bank stand back to back with no rows between them, because
-rows narrower than 14 um beside a macro get no tap cells.
+An arm is W/2 wide, 122 um at the plan's W and 146 um at W = 292.7 um, less
+than two macro heights (168 um). The eight large macros therefore stand
+along the south edge, and the logic uses the NW quarter, the band above the
+macros and the gap between their two banks. The macro pins are on the west
+face (M4), so each pair is one macro mirrored (MY, pins east) and one in R0
+(pins west), facing a shared pin channel that holds 14.15 um of rows between
+two 0.54 um macro halos. The channel holds the pair's interface registers and
+hold buffers, and opens north into the band. The two pairs of a bank stand
+back to back with no rows between them, because rows narrower than 14 um
+beside a macro get no tap cells.
 
-A pair is 2 x 16.72 + 15.23 = 48.7 um wide. The two reorder pairs are flush
-with the east and south core edges, and the two replay pairs end at the x of
-the inner corner (W/2 - m), so that the row is broken into two banks of
-97.3 um with 49 um of full-height logic between them, right below the inner
-corner. At W = 292.7 um the replay bank starts at x = 46.8 um, which leaves
-44.7 um of the south edge west of the row for the APB and scan
-pins and the PCIe transmit port. The tag table is flush with the west core
+A pair is 2 x 16.72 + 15.23 = 48.7 um wide. The row is broken into two banks
+of two pairs (97.3 um each) with 49 um of full-height logic between them,
+right below the inner corner. The reorder bank ends at the x of the inner
+corner (W/2 - m) and the replay bank is flush with the east core edge, both
+on the south core edge. At W = 292.7 um the reorder bank starts at x = 46.8
+um, which leaves 44.7 um of the south edge west of the row for the APB and
+scan pins and the PCIe transmit port. The tag table is flush with the west core
 edge, centred on y = W/2 and mirrored so that its pins face east into the
 logic, between the splitter that writes it and the completion builder that
 reads it. The west-edge pins leave its span free.
@@ -399,11 +400,11 @@ reads it. The west-edge pins leave its span free.
 -------------------------
 
 The floorplan follows the two streams. Egress enters on the west edge of the
-NW quarter, is framed in the NW quarter, writes the replay pairs through their
-channels, and leaves on the notch's west edge. Ingress enters on the notch's
-south edge, is stored and checked in the band below it, writes the reorder
-pairs, and leaves through the completion builder on the west edge of the SW
-quarter. Both 256-bit streams turn the L's inner corner past the macro row.
+NW quarter, is framed in the NW quarter, crosses the gap between the banks to
+the replay pairs in the SE quarter, and leaves on the notch's west edge just
+above the gap. Ingress enters on the notch's south edge, is stored in the band
+below it, is checked in the gap, writes the reorder pairs in the SW quarter,
+and leaves through the completion builder on the west edge of the SW quarter.
 The regions are:
 
 =========================================  =============================================================
@@ -411,24 +412,28 @@ Region                                     Contents
 =========================================  =============================================================
 NW quarter                                 pcie_rx port, classifier, splitter, frame builder, transmit
                                            FIFO next to the mac_tx pins
-South row, west half                       replay macros, two pairs
-South row, east half                       reorder macros, two pairs
-Band above the row, east                   mac_rx port, receive frame store, frame receiver, reorder
-                                           write side and per-tag state
-Band above the row, west, and SW corner    completion builder, tag table, pcie_tx port, APB registers
+South row, west bank (SW quarter)          reorder macros, two pairs
+South row, east bank (SE quarter)          replay macros, two pairs
+Band above the east bank                   mac_rx port and receive frame store
+Gap between the banks                      frame receiver, replay buffer logic
+SW quarter above and west of the bank      reorder pipeline, per-tag state, completion builder, tag
+                                           table, pcie_tx port, APB registers
 =========================================  =============================================================
 
 Placement density per region is read at the first global placement, and the
 arrangement is revised from that picture and the congestion map.
 
-With the row unbroken from the inner corner to the east edge, the SE quarter
-was joined to the rest of the block only by the band above the row, 60 um
-high at W = 292.7 um. About 2,600 nets crossed that band's west end, the
+The first arrangement had one unbroken row flush with the east edge, replay
+pairs to the west and reorder pairs to the east. The SE quarter was then
+joined to the rest of the block only by the band above the row, 60 um high
+at W = 292.7 um. About 2,600 nets crossed that band's west end, the
 completion builder's 4,254 nets to the reorder pipeline among them, and
-global routing overflowed there (run r14: 1,302 edges after the trees). With
-the gap between the banks, the crossing below the corner has the full arm's
-height, and the same netlist placed without trees overflowed on 17 edges
-(run r15).
+global routing overflowed there (run r14: 1,302 edges after the trees, 257
+on the placed design without trees). With the gap between the banks, the
+same netlist placed without trees overflowed on one edge. With the banks
+also swapped, so that the reorder pipeline, the completion builder and the
+pcie_tx port share the SW quarter, it overflowed on five, and placed setup
+slack improved from -102.4 ps to -6.3 ps (run r15).
 
 6.4 Pins
 --------

@@ -153,8 +153,8 @@ def check_macros(db, block, outline, macros):
         return
 
     names = [inst.getName() for _, inst in large]
-    order_ok = all("u_replay_ram" in name for name in names[:4]) and all("u_reorder_ram" in name for name in names[4:])
-    check("macro order", order_ok, "replay west, reorder east: " + " ".join(n.split("/")[-2] if "/" in n else n for n in names))
+    order_ok = all("u_reorder_ram" in name for name in names[:4]) and all("u_replay_ram" in name for name in names[4:])
+    check("macro order", order_ok, "reorder west, replay east: " + " ".join(n.split("/")[-2] if "/" in n else n for n in names))
 
     orients = [inst.getOrient() for _, inst in large]
     check("macro orientation", orients == ["MY", "R0"] * 4, " ".join(orients))
@@ -171,6 +171,10 @@ def check_macros(db, block, outline, macros):
           f"y = {sorted(rows_y)}, core edge {outline.core_y0}")
     east = large[-1][0][2]
     check("row flush east", abs(east - outline.core_x1) < 2e-3, f"east end {east:.3f}, core edge {outline.core_x1:.3f}")
+    corner_x = outline.half - outline.margin
+    west_bank_end = large[3][0][2]
+    check("west bank ends at the inner corner", abs(west_bank_end - corner_x) < 2e-3,
+          f"east end {west_bank_end:.3f}, inner corner x {corner_x:.3f}")
 
     tag_box, tag_inst = tag[0]
     centre = (tag_box[1] + tag_box[3]) / 2

@@ -1,5 +1,5 @@
 # ============================================================================
-# 2_2_macros.tcl : SRAM row along the south edge, tag table west
+# 2_2_macros.tcl : SRAM banks along the south edge, tag table west
 # ============================================================================
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -47,23 +47,25 @@ proc snap {value {pitch 0.001}} {
 }
 
 # South row
-# Four pairs: replay banks in the SW quarter, reorder banks in the SE
+# Four pairs: reorder banks in the SW quarter, replay banks in the SE
 # quarter. In each pair the west macro is mirrored (MY), so both face the
 # shared channel with their pins, and the backs of the two pairs of a bank
-# abut. The reorder pairs end flush with the east core edge and the replay
+# abut. The replay pairs end flush with the east core edge and the reorder
 # pairs at the x of the inner corner. The 49 um between the two banks is
 # left to the logic at full height: with the row unbroken, every net
 # between the SE quarter and the rest of the block crossed the 60 um band
-# above the row, and global routing overflowed there (run r14). y is on
+# above the row, and global routing overflowed there (run r14). The
+# reorder banks sit next to the completion builder and the pcie_tx pins,
+# so that the completion path does not cross the block (run r15). y is on
 # the M4 track grid, so every macro pin lands on a track.
 set macro_width  16.72
 set pair_width   [expr {2 * $macro_width + $channel}]
 set corner_x     [expr {$side / 2 - $core_x0}]
-set replay_x0    [expr {$corner_x - 2 * $pair_width}]
-set reorder_x0   [expr {$core_x1 - 2 * $pair_width}]
+set reorder_x0   [expr {$corner_x - 2 * $pair_width}]
+set replay_x0    [expr {$core_x1 - 2 * $pair_width}]
 set row_y        [snap $core_y0 $track_y]
 
-foreach bank [list $replay $reorder] x [list $replay_x0 $reorder_x0] {
+foreach bank [list $reorder $replay] x [list $reorder_x0 $replay_x0] {
   foreach {west east} $bank {
     place_macro -macro_name $west -location [list [snap $x] $row_y] -orientation MY -exact
     set x [expr {$x + $macro_width + $channel}]
