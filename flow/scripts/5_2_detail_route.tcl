@@ -15,15 +15,11 @@ read_db $pnr_dir/5_1_grt.odb
 read_guides $pnr_dir/5_1_grt.guide
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The router writes nothing until it stops. On r13 its first iteration
-# took 57 minutes and left 91,603 violations on the guides of a global
-# route with 1,829 overflowed edges. The search is bounded until placement
-# brings the overflow down, so that fill, GDS and sign-off are reached
-# within a working day. The bound counts inclusively: -droute_end_iter 1
-# runs iterations 0 and 1.
+# The router writes nothing until it stops. It runs until no violation is
+# left, or to its iteration limit.
 set route_args [list \
   -output_drc $report_dir/5_2_route_drc.rpt \
-  -droute_end_iter 1 \
+  -droute_end_iter 40 \
   -verbose 1]
 
 detailed_route {*}$route_args
