@@ -13,18 +13,19 @@ set_wire_rc -clock -layer M5
 
 # Clock gate cloning
 # Synthesis gives one clock gate to each enable, and some drive up to 800
-# registers spread over 100 um. The tree builder then grows a subtree under
-# each gate and balances gated against free branches coarsely. Each gate is
-# therefore split by recursive bisection of its registers' locations into
-# clones that drive at most 24 registers each. Every clone is a leaf of the
-# tree, like a leaf buffer, and shares the gate's clock, enable and test
-# enable.
+# registers spread over 100 um. Each gate is split by recursive bisection
+# of its sinks' clock pins into clones that drive at most 24 registers
+# within 30 um (width plus height). A count limit alone left frame store
+# rows of 24 registers spread over 115 by 90 um, with clock-pin slew up to
+# 145 ps. Every clone is a leaf of the tree, like a leaf buffer, and shares
+# the gate's clock, enable and test enable. The gates of the SRAMs are
+# split the same way, so each clone sits at its SRAMs' clock pins.
 set cluster_size 24
 set block [ord::get_db_block]
 set db    [ord::get_db]
+set cluster_span [expr {30 * [$block getDbUnitsPerMicron]}]
 
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} { return [list $sinks] }
+proc split_sinks {sinks limit span} {
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -33,14 +34,18 @@ proc split_sinks {sinks limit} {
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
-  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] <= $limit && $width + $height <= $span} { return [list $sinks] }
+  if {[llength $sinks] < 2} { return [list $sinks] }
+  set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $sinks]
   set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
   set half [expr {(($groups + 1) / 2) * $limit}]
   if {$half >= [llength $sorted]} { set half [expr {[llength $sorted] / 2}] }
   return [concat \
-    [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
+    [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]]
 }
 
 set gates {}
@@ -53,11 +58,11 @@ foreach gate $gates {
   set sinks {}
   foreach iterm [$output getITerms] {
     if {[$iterm isOutputSignal]} continue
-    set location [[$iterm getInst] getLocation]
-    lappend sinks [list $iterm [lindex $location 0] [lindex $location 1]]
+    set pin_box [$iterm getBBox]
+    lappend sinks [list $iterm [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
   }
-  if {[llength $sinks] <= $cluster_size} continue
-  set groups [split_sinks $sinks $cluster_size]
+  set groups [split_sinks $sinks $cluster_size $cluster_span]
+  if {[llength $groups] < 2} continue
   set name [$gate getName]
   set module [$gate getModule]
   set number 0
@@ -95,11 +100,11 @@ foreach gate $gates {
 puts "clock gates: [llength $gates] gates, $clones clones added"
 
 # Gate drive
-# ICGx1 takes about 150 ps at SS into two dozen registers, which the tree
-# must then add to every free register as well. Gates with more than two
-# sinks, and every gate of an SRAM, are sized up so that insertion delay
-# stays near its target and the SRAM clock pins see a sharp edge.
-set strong_gate [$db findMaster ICGx3_ASAP7_75t_L]
+# ICGx1 takes about 150 ps at SS into two dozen registers. Gates with more
+# than two sinks, and every gate of an SRAM, become ICGx5, which has the
+# input capacitance of ICGx3 and drives a clone's 24 registers in about
+# 45 ps at SS with under 60 ps of slew at TT.
+set strong_gate [$db findMaster ICGx5_ASAP7_75t_L]
 set resized 0
 foreach inst [$block getInsts] {
   if {![string match ICGx1_* [[$inst getMaster] getName]]} continue
@@ -112,10 +117,27 @@ foreach inst [$block getInsts] {
   $inst swapMaster $strong_gate
   incr resized
 }
-puts "clock gates: $resized sized to ICGx3"
+puts "clock gates: $resized sized to ICGx5"
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# Gates as leaves
+# Left to itself the builder puts a root buffer and two leaf buffers under
+# every gate, about 45 ps at SS, and then pads every other branch to the
+# slowest gated subtree. Each gate therefore drives its registers or its
+# SRAM directly, and the gates are clustered like registers in the tree
+# above them.
+set skipped 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  cts::set_skip_clock_nets $net
+  incr skipped
+}
+puts "clock gates: $skipped gated nets left without a subtree"
 
 # Trees
 # One tree per domain root (each peb_clock_mux output) and one for
@@ -128,6 +150,8 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
+  -macro_clustering_size 12 \
+  -macro_clustering_max_diameter 40 \
   -repair_clock_nets \
   -dont_use_dummy_load
 
@@ -138,9 +162,10 @@ estimate_parasitics -placement
 # Domain balance
 # In test mode scan_clk reaches each domain through that domain's own tree,
 # and capture and shift paths cross between domains. The trees' mean
-# register latencies for scan_clk are matched at the slow corner by hold
-# buffers between each faster domain's mux and its tree, so that those
-# paths see the skew within a tree, not the difference between trees.
+# register latencies for scan_clk are matched at the slow corner by delay
+# cells on the scan side of each faster domain's mux (its B1 input), so
+# that those paths see the skew within a tree, not the difference between
+# trees, and the functional clocks do not carry the delay.
 proc domain_sinks {mux} {
   set block [ord::get_db_block]
   set sinks {}
@@ -190,12 +215,11 @@ set target [tcl::mathfunc::max {*}[dict values $latency]]
 # HB4xp67 adds about 85 ps at SS and BUFx2 about 20 ps, so the coarse
 # cell is used while the gap exceeds 95 ps.
 foreach mux $domains {
-  set root [[[[ord::get_db_block] findInst $mux] findITerm Y] getNet]
   set location [[[ord::get_db_block] findInst $mux] getLocation]
   set added 0
   while {$target - [dict get $latency $mux] > 12.0 && $added < 40} {
     set delay_cell [expr {$target - [dict get $latency $mux] > 95.0 ? "HB4xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
-    insert_buffer -buffer_cell $delay_cell -net [$root getName] \
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $mux/B1] \
       -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
       -buffer_name [string map {/ _} $mux]_balance$added
     incr added
