@@ -189,13 +189,18 @@ if {[catch {
   # SRAM clock pins
   say "section sram"
   say [format "%-9s %7s %7s  %s" clock arrival late pin]
+  set sram_pins 0
   dict for {clock entries} $arrivals {
     foreach entry [lsort -real -index 0 $entries] {
       lassign $entry mid late name
       if {[dict exists $macro_names [file dirname $name]]} {
         say [format "%-9s %7.1f %7.1f  %s" $clock $mid $late $name]
+        incr sram_pins
       }
     }
+  }
+  if {$sram_pins != [dict size $macro_names]} {
+    fail "[dict size $macro_names] SRAMs, but $sram_pins SRAM clock pins found among the sinks"
   }
   say ""
 
