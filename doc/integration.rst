@@ -30,8 +30,11 @@ apb_clk    fabric                                            100 MHz    asynchro
 scan_clk   tester                                            100 MHz    shift only, used while test_mode is high
 =========  ================================================  =========  ============================================
 
-The block's own trees for core_clk and eth_clk have at most 80 ps of skew and
-350 ps of insertion delay at the slow corner. The port budgets below are
+The core_clk and eth_clk pins are both on the notch's inner edges at the
+inner corner of the L (core_clk on the west edge of the notch, eth_clk on its
+south edge), so the chip's clock trees end there. The block's own trees for
+core_clk and eth_clk have at most 80 ps of skew and 350 ps of insertion delay
+at the slow corner. The port budgets below are
 taken at the port registers, so the chip's clock to the controller and the
 MAC must arrive at the mean of the block's port register clocks.
 

@@ -447,7 +447,7 @@ row lies within 5 um of every pin.
 Interface                                Pins       Edge                                           Edge needed
 =======================================  =========  =============================================  ===========
 pcie_rx (with pcie_rx_np_stop)           265        west, above the tag table                      64 um
-core_clk                                 1          west, between pcie_rx and the tag table
+core_clk                                 1          notch west edge, at the inner corner
 pcie_tx                                  263        west, below the tag table                      63 um
 mac_tx                                   265        notch west edge (x = W/2)                      64 um
 eth_clk                                  1          notch south edge, at the inner corner

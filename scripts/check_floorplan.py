@@ -234,7 +234,7 @@ def expected_side(name, centre, outline, row_x0):
     if name.startswith("mac_rx_"):
         return "notch_south"
     if name == "core_clk":
-        return "west"
+        return "notch_west"
     if name == "eth_clk":
         return "notch_south" if x >= outline.half else "notch_west"
     if SOUTH_PORTS.match(name) or name in ("apb_clk", "apb_rst_n", "scan_clk"):

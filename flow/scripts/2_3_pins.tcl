@@ -85,21 +85,23 @@ foreach inst [$block getInsts] {
 set south_end [expr {$row_x0 - $macro_keepout - 0.54}]
 
 # PCIe on the west edge
-# Receive above the tag table, transmit below it and down to the SW corner,
-# core_clk between receive and the tag table.
+# Receive above the tag table, transmit below it and down to the SW corner.
 set pcie_rx [ports pcie_rx_valid pcie_rx_sop pcie_rx_eop pcie_rx_error pcie_rx_empty* pcie_rx_ready pcie_rx_np_stop pcie_rx_data*]
 set pcie_tx [ports pcie_tx_valid pcie_tx_sop pcie_tx_eop pcie_tx_empty* pcie_tx_ready pcie_tx_data*]
-spread core_clk west $tag_high [expr {$tag_high + 0.24}]
 spread $pcie_rx west [expr {$tag_high + 1.0}] [expr {$W - $corner_keepout}]
 spread $pcie_tx west [expr {$tag_low}] $corner_keepout
 
-# MAC client on the notch's inner edges
+# MAC client and clocks on the notch's inner edges
 # Transmit along the notch's west edge, receive along its south edge, and
-# eth_clk at the inner corner between the two.
+# both clocks at the inner corner between the two. The corner is the
+# middle of the L, where the tree builder puts each clock's mux: from the
+# west edge, core_clk took about 125 ps at SS to reach its mux, eth_clk
+# from the corner about 50 ps.
 set mac_tx [ports mac_tx_valid mac_tx_sop mac_tx_eop mac_tx_empty* mac_tx_ready mac_tx_data*]
 set mac_rx [ports mac_rx_valid mac_rx_sop mac_rx_eop mac_rx_error mac_rx_empty* mac_rx_ready mac_rx_data*]
 spread eth_clk notch_south [expr {$H + $corner_keepout}] [expr {$H + $corner_keepout + 0.24}]
-spread $mac_tx notch_west [expr {$H + $corner_keepout}] [expr {$W - $corner_keepout}]
+spread core_clk notch_west [expr {$H + $corner_keepout}] [expr {$H + $corner_keepout + 0.24}]
+spread $mac_tx notch_west [expr {$H + $corner_keepout + 1.0}] [expr {$W - $corner_keepout}]
 spread $mac_rx notch_south [expr {$H + $corner_keepout + 1.0}] [expr {$W - $corner_keepout}]
 
 # APB, scan, resets and test_mode on the south edge, west of the SRAM row
