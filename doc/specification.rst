@@ -471,9 +471,12 @@ no skew target beyond what hold needs. Each tree starts at its domain's
 ``peb_clock_mux``. The trees use the M5 wire resistance for clock estimates
 and large buffers at the root.
 
-The SRAM clock pins are taken off the tree before clock tree synthesis and
-hung on the register tree afterwards, about 30 ps early at SS against the
-register mean. The derivation of that offset is in section 11.7.
+Each SRAM is clocked through its own unit's clock gate, which the tree
+builder treats as a leaf like any other gate. The timing repair on the
+routed database therefore sizes every SRAM gate up (ICGx8DC) and moves it
+up the register tree, to the tree net that brings its SRAMs about 30 ps
+early at SS against the register mean. The derivation of that offset is in
+section 11.7.
 
 ==============================
 8. Hold and threshold voltage
@@ -679,7 +682,7 @@ completions at max payload 256 and 512.
 11.7 SRAM early clock
 ---------------------
 
-The macro clock pins are hung early on the register tree. The offset is set
+The SRAM clock gates are hung early on the register tree. The offset is set
 at SS, where it counts against skew. With the register sinks spread about
 15 ps either side of their mean, a macro pin 30 ps early gives a skew of about
 45 ps against the 80 ps limit.

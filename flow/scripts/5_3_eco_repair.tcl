@@ -30,6 +30,110 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# SRAM clocks
+# The tree builder hangs each SRAM's clock gate on a leaf net like any
+# other gate, so the SRAMs see the gate's delay on top of the register
+# latency and were the latest core_clk sinks (30 to 60 ps after the
+# register mean at SS on run r15's tree). Each SRAM gate is sized up and
+# moved to the tree net whose driver's arrival, plus the wire to the gate
+# (about 0.5 ps/um on the tree stage), puts its SRAMs sram_offset before
+# the register mean, as the clock plan asks. A gate stays where it is if no
+# net within reach does better. The gates' ENA pins had 99 ps of setup
+# slack or more on the tree stage of the tree trial, which is what the move
+# takes from them.
+set sram_offset 30.0
+set hook_reach  40.0
+set wire_delay  0.5
+set sram_gate   ICGx8DC_ASAP7_75t_L
+set_case_analysis 0 [get_ports test_mode]
+
+proc rise_arrival {pin} { return [get_property [get_pins $pin] arrival_max_rise] }
+
+set core_root [[[$block findInst u_core_clock_mux/u_mux] findITerm Y] getNet]
+set tree_nets {}
+set registers {}
+set nets [list $core_root]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  lappend tree_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      lappend registers [$inst getName]/CLK
+    } elseif {[string match ICG* $master]} {
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[string match SDF* [[[$load getInst] getMaster] getName]]} { lappend registers [[$load getInst] getName]/CLK }
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+}
+set total 0.0
+set sampled 0
+for {set i 0} {$i < [llength $registers]} {incr i 16} {
+  set total [expr {$total + [rise_arrival [lindex $registers $i]]}]
+  incr sampled
+}
+if {!$sampled} { error "sram clocks: no register found on the core_clk tree" }
+set sram_target [expr {$total / $sampled - $sram_offset}]
+puts [format "sram clocks: register mean %.1f ps, SRAM target %.1f ps" [expr {$total / $sampled}] $sram_target]
+
+set taps {}
+foreach net $tree_nets {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    lappend taps [list $net [rise_arrival [$inst getName]/[[$iterm getMTerm] getName]] {*}[$inst getLocation]]
+  }
+}
+
+set sram_gates [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { dict lappend sram_gates [[$iterm getInst] getName] [$inst getName]/clk }
+  }
+}
+set strong_sram_gate [[ord::get_db] findMaster $sram_gate]
+dict for {name pins} $sram_gates {
+  [$block findInst $name] swapMaster $strong_sram_gate
+}
+set hooked_nets {}
+dict for {name pins} $sram_gates {
+  set gate [$block findInst $name]
+  set arrival 0.0
+  foreach pin $pins { set arrival [expr {$arrival + [rise_arrival $pin] / [llength $pins]}] }
+  set need [expr {$sram_target - ($arrival - [rise_arrival $name/CLK])}]
+  lassign [$gate getLocation] gate_x gate_y
+  set best ""
+  set best_error [expr {abs($arrival - $sram_target)}]
+  foreach tap $taps {
+    lassign $tap net tap_arrival x y
+    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
+    if {$distance > $hook_reach} continue
+    set error [expr {abs($tap_arrival + $wire_delay * $distance - $need)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $net
+    }
+  }
+  set clk [$gate findITerm CLK]
+  if {$best eq "" || $best eq [$clk getNet]} continue
+  puts [format "sram clocks: %-42s %.1f ps at its SRAMs, from %s to %s (%.1f ps off)" $name $arrival \
+    [[$clk getNet] getName] [$best getName] $best_error]
+  lappend hooked_nets [$clk getNet] $best
+  $clk disconnect
+  $clk connect $best
+}
+unset_case_analysis [get_ports test_mode]
+
+
 # Incremental global route
 # The router takes the routed wires as its starting state and follows every
 # change made until -end_incremental.
@@ -76,6 +180,7 @@ foreach inst [$block getInsts] {
     dict set changed_nets [$net getName] $net
   }
 }
+foreach net $hooked_nets { dict set changed_nets [$net getName] $net }
 set removed_wires 0
 dict for {name net} $changed_nets {
   set wire [$net getWire]
