@@ -1,0 +1,138 @@
+.. ============================================================================
+.. runs/r15_split_row.rst : split macro row, swapped banks, clock trees
+.. ============================================================================
+
+=============================================================================
+r15: split macro row, swapped banks, gates as tree leaves
+=============================================================================
+
+Scope
+=====
+
+r15 takes r14's netlist (RTL 262f4c0, synthesis unchanged) through a new
+floorplan and clock tree stage:
+
+- the macro row is broken into two banks with a 49 um gap of full-height
+  logic below the inner corner, the reorder bank in the SW quarter ending
+  at the corner's x and the replay bank flush east
+  (``flow/scripts/2_2_macros.tcl``); the corner density boxes of r14 are
+  dropped;
+- core_clk's pin moves from the west edge to the notch's west edge at the
+  inner corner, beside eth_clk (``flow/scripts/2_3_pins.tcl``);
+- clock gates drive their registers directly, as leaves of the tree, with
+  clones of at most 24 registers within 30 um, sized ICGx5; the scan-clock
+  balance cells sit on each mux's scan input (``flow/scripts/4_1_cts.tcl``);
+- the repair stage on the routed database sizes the SRAM clock gates up
+  and hangs them early on the tree (``flow/scripts/5_3_eco_repair.tcl``,
+  not yet run);
+- detailed routing runs to a clean result or 40 iterations.
+
+Figures are at SS with the flow SDC unless a line says otherwise.
+
+Floorplan trials
+================
+
+r14's global route after the trees overflowed on 1,302 edges, in a strip
+below the inner corner over the second replay pair. Its congestion report
+named the completion builder's buses to the reorder pipeline
+(``tag_received_dw``, ``tag_length_dw``) and the reorder pipeline's
+``s3_data``. With the row unbroken from x = 95.8 um to the east edge, the SE
+quarter is joined to the rest of the block only by the 60 um band above the
+row. Counted on r14's placement, about 2,600 nets crossed that band between
+x = 155 and 170 um, and the completion builder alone has 4,254 nets to the
+reorder pipeline.
+
+Four placements of r14's netlist were routed globally without trees, with
+the stage's router settings (M2 to M7, adjustment 0.25, ten congestion
+iterations):
+
+.. code-block:: text
+
+   Trial                               Overflow  Wire (m)  Placed WNS  GRT WNS   GRT TNS (ps)
+   r14 row, corner density boxes           257     1.62       -16.7    -569.7     -164,433
+   gap below the corner, boxes kept         17     1.56       -22.5    -394.5     -150,835
+   gap below the corner                      1     1.53      -102.4    -191.6      -14,549
+   gap, reorder bank west (r15)              5     1.52        -6.3    -310.5      -24,786
+
+("Placed WNS" is core_clk after the placement's own repair; the global-route
+columns carry no repair.) The gap alone removed the overflow. With the
+reorder bank east, the reorder pipeline and the completion builder sat in
+the gap and the completion builder's handshake with the pcie_tx port
+crossed the block twice (-102.4 ps, ``stream_active`` to
+``pending_outputs``). With the banks swapped, the reorder pipeline, the
+completion builder and the pcie_tx port share the SW quarter, the frame
+store is placed in one piece above the replay bank, and the placed slack
+is -6.3 ps. The worst global-route paths of that trial were unbuffered
+high-fanout nets (``u_reorder/skid_valid[0]`` into SRAM write data, and the
+core reset synchronizer's output), which the repair after the trees
+buffers.
+
+Clock tree trial
+================
+
+The tree stage was taken apart on r14's placement. At SS on placement
+parasitics, core_clk's earliest sink was 412 ps from its port: 125 ps from
+the west-edge pin to the mux that the tree builder places at the sinks'
+centre, about 215 ps of tree to a gate, and 46 ps for the root and two leaf
+buffers that the builder put under each of the 1,645 gates. The builder
+then padded every other branch to the slowest gated subtree. Gate clones of
+24 registers spread over up to 115 by 90 um gave 505 clock pins over 60 ps
+of slew at TT.
+
+.. code-block:: text
+
+   Tree (r14 placement)        core_clk min/mean/max  skew   eth_clk min/mean/max  skew   pins > 60 ps (TT)
+   r14 tree stage                    412 / 476 / 520   108         379 / 427 / 505   126        505
+   gates as leaves, 30 um clones     331 / 404 / 455   124         252 / 312 / 375   124          9
+
+Repaired, the second tree left core_clk at -6.1 ps (r14: -42.5 ps) with
+10,817 hold buffers (r14: 10,983). Its SRAM clocks arrived 24 to 37 ps after
+the register mean, where the clock plan asks for 30 ps before it.
+
+Flow run
+========
+
+.. code-block:: text
+
+   Stage            core_clk WNS  eth_clk WNS  TNS (ps)   Hold SS / FF   Other
+   3_dpl                 -1.8        +373.8        -9.5   +16.2 / -10.2
+   4_cts                 -0.3        +178.3        -0.3   +15.1 / +1.2   9,027 hold buffers, 35,139 um2, 149,596 instances
+   5_1_grt             -364.5        +158.2    -132,304  -118.8 / -111.6 overflow 28, 1.68 m of wire
+
+(5_1's timing is on global-route parasitics without repair.) The floorplan
+check passes on 3_dpl. The clock report on the tree stage (placement
+parasitics, arrival midway between early and late, SS, func):
+
+.. code-block:: text
+
+   clock     sinks     min    mean     max    skew   latest_sink
+   core_clk  25097   283.1   332.5   390.3   107.3   u_reorder/u_reorder_ram2/u_macro/clk
+   eth_clk    9748   240.5   276.9   302.7    62.2   u_mac_tx_port/skid_beat[149]$_DFF_P_/CLK
+   apb_clk     692   230.6   252.1   264.1    33.5   u_apb_regs/u_settings_sync/holding[118]$_DFFE_PP_/CLK
+
+eth_clk meets both its targets at this stage. core_clk's latest sinks are
+its SRAMs (366 to 390 ps), each behind its unit's clock gate, which is a leaf
+of the tree like any other gate.
+
+SRAM clocks on the tree
+=======================
+
+The repair stage on the routed database now sizes the SRAM gates to
+ICGx8DC and moves each to the tree net whose driver's arrival, plus about
+0.5 ps/um of wire, brings its SRAMs 30 ps ahead of the register mean. Tried
+on the repaired tree database with placement parasitics (late arrivals):
+
+.. code-block:: text
+
+   SRAM clocks (late, SS)      before        after      register mean   target
+   9 SRAM clock pins           417 - 467     350 - 381          389.5     359.5
+
+A gate with two SRAMs took 94 ps as ICGx5 and 62 ps as ICGx8DC. The move
+takes the same time from the gates' enable paths, which had 99 ps of setup
+slack or more in the tree trial.
+
+Not run
+=======
+
+Detailed routing, the repair and routing on the routed database, fill,
+GDS and sign-off had not been run on r15 when this was written.
