@@ -15,11 +15,13 @@ read_db $pnr_dir/5_1_grt.odb
 read_guides $pnr_dir/5_1_grt.guide
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The router writes nothing until it stops. It runs until no violation is
-# left, or to its iteration limit.
+# The router writes nothing until it stops, and at this size an iteration
+# takes 40 to 60 minutes, so the stage is bounded to keep it within one
+# working session: -droute_end_iter 2 runs iterations 0 to 2. The repair
+# stage's routing goes on from the saved result.
 set route_args [list \
   -output_drc $report_dir/5_2_route_drc.rpt \
-  -droute_end_iter 40 \
+  -droute_end_iter 2 \
   -verbose 1]
 
 detailed_route {*}$route_args

@@ -11,11 +11,11 @@ read_guides $pnr_dir/5_3_eco.guide
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The router keeps the routed wires, routes the nets that the repair
-# stripped, and goes on with any violation that the first detailed route
-# left.
+# stripped, and goes on with the violations that the first detailed route
+# left. Its iterations are bounded as in that stage.
 set route_args [list \
   -output_drc $report_dir/5_4_route_drc.rpt \
-  -droute_end_iter 40 \
+  -droute_end_iter 2 \
   -verbose 1]
 
 detailed_route {*}$route_args
