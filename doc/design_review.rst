@@ -160,9 +160,10 @@ run that covers it. Each result names the commit or run that gave it.
        mode at SS: SRAM inputs take 571 hold buffers (0.16% of cell area).
        Run r15 tree stage (placement estimate): skew 107.3 ps (core_clk)
        and 62.2 ps (eth_clk) at SS; the SRAMs, behind their units' clock
-       gates, arrive 34 to 58 ps after the core_clk mean of 332.5 ps, so the
-       repair on the routed database now hangs their gates early (trial:
-       8 to 39 ps before the mean). Not yet run on a routed block
+       gates, arrive from 6 ps before to 58 ps after the core_clk mean of
+       332.5 ps, so the repair on the routed database now hangs their
+       gates early (trial: 8 to 39 ps before the mean). Not yet run on a
+       routed block
    * - R13
      - W taken from the first synthesis counts DFFHQN, not SDFH, so
        utilization rises from 53% to 55 or 56% after the scan swap.

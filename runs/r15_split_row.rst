@@ -111,8 +111,8 @@ parasitics, arrival midway between early and late, SS, func):
    apb_clk     692   230.6   252.1   264.1    33.5   u_apb_regs/u_settings_sync/holding[118]$_DFFE_PP_/CLK
 
 eth_clk meets both its targets at this stage. core_clk's latest sinks are
-its SRAMs (366 to 390 ps), each behind its unit's clock gate, which is a leaf
-of the tree like any other gate.
+its SRAMs (seven of nine between 364 and 390 ps), each behind its unit's
+clock gate, which is a leaf of the tree like any other gate.
 
 SRAM clocks on the tree
 =======================

@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 # SRAM clocks
 # The tree builder hangs each SRAM's clock gate on a leaf net like any
 # other gate, so the SRAMs see the gate's delay on top of the register
-# latency and were the latest core_clk sinks (30 to 60 ps after the
+# latency and were the latest core_clk sinks (up to 58 ps after the
 # register mean at SS on run r15's tree). Each SRAM gate is sized up and
 # moved to the tree net whose driver's arrival, plus the wire to the gate
 # (about 0.5 ps/um on the tree stage), puts its SRAMs sram_offset before
