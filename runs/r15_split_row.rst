@@ -131,8 +131,33 @@ A gate with two SRAMs took 94 ps as ICGx5 and 62 ps as ICGx8DC. The move
 takes the same time from the gates' enable paths, which had 99 ps of setup
 slack or more in the tree trial.
 
+Detailed routing
+================
+
+A first detailed route without an iteration bound was stopped halfway
+through its first iteration (25,552 violations, 37 GB), because the
+router saves nothing until it ends and the stage would have outlasted the
+working session. Bounded at three iterations, its first iteration ended
+after 52 minutes with 61,704 violations (r14: 75,042), at a peak of 47.7 GB:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    821      0    260      0     34      0     12      0
+   EOL                  0      0   3105      0   1000      0    439      0     33      0      2      0      0
+   Metal Spacing      614      0   1567      0   3517      0    531      0     39      0     19      0      0
+   Recheck             25      0   8468      0   5976      0   1721      0    415      0     74      0      7
+   Short                0      1   6023    322   2463     60    810     24    191     13     87      3      6
+   eolKeepOut           0      0  17199      0   3293      0   2349      0    171      0      9      0      0
+
+With the global overflow gone, the count fell by only a fifth. Two thirds
+of the violations are on M2 and M3, next to the cells' pins, so they
+follow the local cell density rather than the global route. Their cause
+and cure (placement density, padding of pin-dense cells) are still to be
+found.
+
 Not run
 =======
 
-Detailed routing, the repair and routing on the routed database, fill,
-GDS and sign-off had not been run on r15 when this was written.
+The repair and routing on the routed database, fill, GDS and sign-off had
+not been run on r15 when this was written.
