@@ -150,7 +150,10 @@ after 52 minutes with 61,704 violations (r14: 75,042), at a peak of 47.7 GB:
    Short                0      1   6023    322   2463     60    810     24    191     13     87      3      6
    eolKeepOut           0      0  17199      0   3293      0   2349      0    171      0      9      0      0
 
-With the global overflow gone, the count fell by only a fifth. Two thirds
+The second iteration took 57 minutes and left 11,781 violations (r14's
+second iteration was stopped halfway, at 48,650), 5,222 of them on M2 and
+3,844 on M3. With the global overflow gone, the first iteration's count
+fell by only a fifth. Two thirds
 of the violations are on M2 and M3, next to the cells' pins, so they
 follow the local cell density rather than the global route. Their cause
 and cure (placement density, padding of pin-dense cells) are still to be
