@@ -151,7 +151,7 @@ after 52 minutes with 61,704 violations (r14: 75,042), at a peak of 47.7 GB:
    eolKeepOut           0      0  17199      0   3293      0   2349      0    171      0      9      0      0
 
 The second iteration took 57 minutes and left 11,781 violations (r14's
-second iteration was stopped halfway, at 48,650), 5,222 of them on M2 and
+second iteration was stopped halfway, at 48,650), 5,397 of them on M2 and
 3,844 on M3. With the global overflow gone, the first iteration's count
 fell by only a fifth. Two thirds
 of the violations are on M2 and M3, next to the cells' pins, so they
