@@ -29,7 +29,7 @@ r11    739c48a        detailed place   -5.9 / 211.6     -32          -13.3 FF  n
 r12    739c48a        global route     -287.0 / -13.4   -55,552      -93.6 FF  1,222     n/a     25,535     n/a
 r13    262f4c0        detailed route   -44.9 / 2.3      -5,944       +6.3 FF   1,829     28,638  n/a        159,430
 r14    262f4c0        detailed route   -42.5 / 5.9      -217         +1.0 FF   1,302     75,042  36,389     154,595
-r15    262f4c0        global route     -0.3 / 178.3     -0.3         +1.2 FF   28        n/a     35,139     149,596
+r15    262f4c0        detailed route   -0.3 / 178.3     -0.3         +1.2 FF   28        9,722   35,139     149,596
 =====  =============  ===============  ===============  ===========  ========  ========  ======  =========  =========
 
 Area is standard-cell area, macros excluded (11,324 um2 for the nine SRAMs).
@@ -45,9 +45,9 @@ included. r14's timing is after the tree and its repair; its DRC figure is
 the router's count after its first iteration, the second having been stopped
 by the kernel for memory halfway; its area and instances are after the
 trees.
-r15's timing, area and instances are after the trees and their repair, and
-its overflow is that of its global route; its detailed route was running
-when the table was written.
+r15's timing, area and instances are after the trees and their repair, its
+overflow is that of its global route, and its DRC figure is the router's
+count after its third iteration.
 
 Records:
 

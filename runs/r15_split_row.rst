@@ -152,8 +152,10 @@ after 52 minutes with 61,704 violations (r14: 75,042), at a peak of 47.7 GB:
 
 The second iteration took 57 minutes and left 11,781 violations (r14's
 second iteration was stopped halfway, at 48,650), 5,397 of them on M2 and
-3,844 on M3. With the global overflow gone, the first iteration's count
-fell by only a fifth. Two thirds
+3,844 on M3. The third took 37 minutes and left 9,722 (M2 4,383, M3
+3,043, M4 1,507), and the stage saved its database with no antenna
+violation. With the global overflow gone, the first iteration's count fell
+by only a fifth. Two thirds
 of the violations are on M2 and M3, next to the cells' pins, so they
 follow the local cell density rather than the global route. Their cause
 and cure (placement density, padding of pin-dense cells) are still to be
@@ -162,5 +164,5 @@ found.
 Not run
 =======
 
-The repair and routing on the routed database, fill, GDS and sign-off had
-not been run on r15 when this was written.
+The repair and routing on the routed database (``make eco``), fill, GDS
+and sign-off had not been run on r15 when this was written.

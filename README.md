@@ -38,8 +38,9 @@ on 28 edges (r14: 1,302). At the tree stage eth_clk meets its skew and
 insertion targets (62.2 and 302.7 ps, placement parasitics) and core_clk
 misses them (107.3 and 390.3 ps), its SRAMs being its latest sinks; the
 repair stage on the routed database now hangs the SRAM clock gates early.
-r15's detailed route, repair after routing, GDS and sign-off have not run
-yet. The block is 2.5 times its planned size. The design is flat, so flat
+r15's detailed route, bounded at three iterations, leaves 9,722 router
+violations (61,704 after its first), mostly on M2 and M3 beside the cells'
+pins; its repair after routing, GDS and sign-off have not run yet. The block is 2.5 times its planned size. The design is flat, so flat
 timing across a hierarchy does not apply.
 
 ## Targets and results
@@ -57,7 +58,7 @@ with their figures in `signoff/pending`.
 | Starting utilization over the L | 53% | 53.1% after the scan swap, 58.7% on the final layout without fillers (bar 60%) | r13, 262f4c0 |
 | SLVT share of instances | at most 32% | 18.85% on the final layout | r13 (own check at 3ef5512) |
 | Instances | about 50,000 (limit ceiling 100,000 cells) | 125,144 at the floorplan, 149,596 after the trees (not met: flop storage of 256-bit beats) | r15, 262f4c0 |
-| Routing on M1 to M7, DRC, LVS, IR drop 3% | clean, 3% | r13 sign-off: 5,058 shorts and 37 of 40 routing items failing; DRC on 180 of 900 windows: 15 rules fail (M4.S.2 840 the most), below the inner corner; LVS: 664 shorts; IR drop 1.48% (met); power 95.2 mW at TT. r14: global route 1,302 overflowed edges (r13 1,829), 75,042 router violations after the first iteration (r13 91,603). r15: global route 28 overflowed edges, 1.68 m of wire | r13 (sign-off at 3ef5512), r14, r15 |
+| Routing on M1 to M7, DRC, LVS, IR drop 3% | clean, 3% | r13 sign-off: 5,058 shorts and 37 of 40 routing items failing; DRC on 180 of 900 windows: 15 rules fail (M4.S.2 840 the most), below the inner corner; LVS: 664 shorts; IR drop 1.48% (met); power 95.2 mW at TT. r14: global route 1,302 overflowed edges (r13 1,829), 75,042 router violations after the first iteration (r13 91,603). r15: global route 28 overflowed edges, 1.68 m of wire, 9,722 router violations after three iterations | r13 (sign-off at 3ef5512), r14, r15 |
 | Egress line rate (`bench_egress_util_pct`) | at least 99% | 99.97% | bench workload, 739c48a |
 | Ingress line rate (`bench_ingress_util_pct`) | at least 99% | 99.54% | bench workload, 739c48a |
 | Completion latency, last reorder write to pcie_tx | at most 10 core cycles | 8.6 to 9.3 cycles | bench latency, 739c48a |
