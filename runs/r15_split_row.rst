@@ -153,7 +153,7 @@ after 52 minutes with 61,704 violations (r14: 75,042), at a peak of 47.7 GB:
 The second iteration took 57 minutes and left 11,781 violations (r14's
 second iteration was stopped halfway, at 48,650), 5,397 of them on M2 and
 3,844 on M3. The third took 37 minutes and left 9,722 (M2 4,383, M3
-3,043, M4 1,507), and the stage saved its database with no antenna
+3,036, M4 1,378), and the stage saved its database with no antenna
 violation. With the global overflow gone, the first iteration's count fell
 by only a fifth. Two thirds
 of the violations are on M2 and M3, next to the cells' pins, so they
