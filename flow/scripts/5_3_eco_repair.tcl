@@ -133,6 +133,14 @@ dict for {name pins} $sram_gates {
 }
 unset_case_analysis [get_ports test_mode]
 
+# Parasitics again
+# The estimator has not seen the gate edits above, and repair refuses to
+# start on them (EST-0104). Estimates are made afresh and the extraction is
+# read over them again, so the moved gates' nets keep their routed values
+# until they are routed again.
+estimate_parasitics -placement
+read_spef $pnr_dir/5_3_routed.spef
+
 
 # Incremental global route
 # The router takes the routed wires as its starting state and follows every
