@@ -161,6 +161,84 @@ follow the local cell density rather than the global route. Their cause
 and cure (placement density, padding of pin-dense cells) are still to be
 found.
 
+Repair on the routed database
+=============================
+
+Extracted with OpenRCX, the routed block before repair missed setup by
+440.5 ps at SS (TNS -184,443 ps) and hold by 133.0 ps. The worst paths end
+at the reorder SRAMs' write data, where single-stage gates drive long
+wires to the macro pins (an OA222x2 into 64.8 fF, then an INVx1 with 498 ps
+of delay). On the routed clock tree the register mean was 392.5 ps, so the
+SRAM gates were aimed at 362.5 ps, and three of the six moved:
+
+.. code-block:: text
+
+   sram clocks: u_read_splitter/u_table_gate/u_icg   397.4 ps at its SRAMs, 1.6 ps off after the move
+   sram clocks: u_reorder/u_ram_gate/u_icg           431.2 ps at its SRAMs, 2.9 ps off after the move
+   sram clocks: u_reorder/u_ram_gate/u_icg_clone1    464.8 ps at its SRAMs, 1.1 ps off after the move
+
+The first run of the stage stopped at ``repair_design`` with
+``[ERROR EST-0104] inconsistent parasitics state``: the gate moves edit the
+database behind the parasitics estimator. The stage now estimates again
+and reads the extraction over the estimates before the repair; the SPEF
+reader then warns for the six pins that moved. Reading the SPEF once for
+each corner by name stopped the same way and was dropped.
+
+.. code-block:: text
+
+   5_3, SS                     routed, before     after repair
+   core_clk setup WNS (ps)            -440.5            -45.4
+   setup TNS (ps)                   -184,443           -1,436
+   hold WNS (ps), SS / FF       -133.0 / -120.5      +8.3 / +8.0
+   cells changed                           -   10,609 (3,468 hold buffers, 253 slew buffers, 1,434 resized)
+   nets stripped for routing               -   18,725
+   standard-cell area (um2)                -   35,869
+
+Setup repair is held to sizing and pin swaps (no new buffers), and 101
+endpoints still fail. The worst remaining paths run from reorder
+registers through the completion builder's tag picker into plan_copy, with
+an INVx1 driving 15.6 fF (182 ps of slew) at their end.
+
+Routing after the repair
+========================
+
+The repair stripped the wires of 18,872 nets. Two ways of routing only
+those nets on the routed block ran out of memory:
+
+.. code-block:: text
+
+   attempt                                      track assignment         first pass
+   every net's guides, router's schedule        761k + 596k wires        47 GB resident, 21 GB swapped, CPU at 5%
+   stripped nets' guides only, stepped passes   103k + 83k wires         48 GB resident, 20 GB swapped at 10% of the tiles
+
+On a routed database the router spends its first three iterations on
+incremental passes, which visit every tile with all routed nets loaded.
+Both attempts were stopped once the machine was swapping with its cores
+idle. The stepped version (one incremental pass, then the router's
+violation-driven steps through ``drt::step_dr``) also showed that steps
+which rip up only around violations do nothing on a database read from
+disk, because the router keeps its violation markers in memory only.
+
+The repair's routing stage now clears every signal wire and routes the
+block again from the global route that the repair stage updated, bounded
+at two iterations. Pin access took 16 minutes, the first iteration 52
+minutes (67,311 violations, against 61,704 before the repair) and the
+second 53 minutes, at a peak of 47.8 GB:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    307      0    141      0     14      0      5
+   EOL                  0    708      0    298      0    235      0     22      0      0      0
+   Metal Spacing      288    218      0   1783      0    206      0     16      0      0      0
+   Recheck             12    846      0    604      0     73      0      1      0      0      0
+   Short                0    491     26    497      4    253      3     25      0     11      0
+   eolKeepOut           0   3342      0    967      0   1092      0    111      0      0      0
+
+That leaves 12,599 violations (11,781 after the same two iterations
+before the repair), 1,310 of them shorts, on 1,482,590 um of wire; the
+antenna check finds nothing.
+
 Not run
 =======
 
