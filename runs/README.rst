@@ -29,7 +29,7 @@ r11    739c48a        detailed place   -5.9 / 211.6     -32          -13.3 FF  n
 r12    739c48a        global route     -287.0 / -13.4   -55,552      -93.6 FF  1,222     n/a     25,535     n/a
 r13    262f4c0        detailed route   -44.9 / 2.3      -5,944       +6.3 FF   1,829     28,638  n/a        159,430
 r14    262f4c0        detailed route   -42.5 / 5.9      -217         +1.0 FF   1,302     75,042  36,389     154,595
-r15    262f4c0        detailed route   -0.3 / 178.3     -0.3         +1.2 FF   28        9,722   35,139     149,596
+r15    262f4c0        GDS              -748.3 / 172.4   -311,966     -46.5 FF  28        12,599  35,869     159,041
 =====  =============  ===============  ===============  ===========  ========  ========  ======  =========  =========
 
 Area is standard-cell area, macros excluded (11,324 um2 for the nine SRAMs).
@@ -45,9 +45,13 @@ included. r14's timing is after the tree and its repair; its DRC figure is
 the router's count after its first iteration, the second having been stopped
 by the kernel for memory halfway; its area and instances are after the
 trees.
-r15's timing, area and instances are after the trees and their repair, its
-overflow is that of its global route, and its DRC figure is the router's
-count after its third iteration.
+r15's timing is that of its final database on OpenRCX parasitics, after
+the repair on the first routed database and a second detailed route from
+scratch; its overflow is that of its first global route, its DRC figure
+the router's count after the second route's two iterations, its area that
+after the repair, and its instances are counted without fillers. After its
+trees and their repair r15 stood at -0.3 / +178.3 ps, and after the repair
+on the first routed database at -45.4 ps and +8.0 ps of hold.
 
 Records:
 

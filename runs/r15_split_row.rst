@@ -239,8 +239,30 @@ That leaves 12,599 violations (11,781 after the same two iterations
 before the repair), 1,310 of them shorts, on 1,482,590 um of wire; the
 antenna check finds nothing.
 
+Final database
+==============
+
+The final stage filled the rows, wrote the database and GDS, and timed the
+block on OpenRCX parasitics. The second route undid the repair:
+
+.. code-block:: text
+
+   6_final, OpenRCX        SS setup    SS TNS      SS hold    FF setup    FF hold
+   core_clk (ps)             -748.3    -311,966      -22.0      -201.0      -46.5
+   eth_clk (ps)              +172.4           -      +20.5      +444.8       +5.5
+
+The worst path (u_completion_builder/rd_beat[1] to
+u_reorder/forward_data_1[31]) spends 725 ps in a BUFx2 whose net now
+carries 24 fF over 5.8 kohm of routed segments, behind a repair buffer
+(wire11576, BUFx6f) that drives 92.5 fF. The repair was sized against the
+first route's wires, and the second route, unconverged at 12,599
+violations, lays at least these nets out differently. Only this path was
+traced. Repair and route have to work on the same wires: either the
+routing of the changed nets alone is brought within memory, or the repair
+runs again on the final routes.
+
 Not run
 =======
 
-The repair and routing on the routed database (``make eco``), fill, GDS
-and sign-off had not been run on r15 when this was written.
+Sign-off has not been run on r15's final database. The routed picture in
+the README is r15's GDS.
