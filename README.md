@@ -43,10 +43,11 @@ SS and FF. Routing only the repaired nets did not fit in the machine's
 memory, so the block was routed again from scratch (12,599 violations after
 two iterations), and that route undid the repair: the final database
 misses core_clk setup by 748.3 ps at SS and hold by 46.5 ps at FF on
-OpenRCX parasitics. Sign-off has not been run on it. A synthesis trial
-with every optimisation pass keeping equal registers apart and no state
-machine recoding passes the RTL comparison on its netlist, and is not yet
-in the flow. The block is 2.5 times its planned size. The design is flat, so flat
+OpenRCX parasitics. Sign-off has not been run on it. The flow's synthesis
+now keeps equal registers apart in every optimisation pass and recodes no
+state machine, and passed the RTL comparison on its netlist in a trial;
+with it the placed block meets the placement bar (core_clk -0.3 ps,
+eth_clk +360.8 ps at SS), and no layout from it has been routed yet. The block is 2.5 times its planned size. The design is flat, so flat
 timing across a hierarchy does not apply.
 
 ## Targets and results
