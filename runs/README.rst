@@ -30,7 +30,7 @@ r12    739c48a        global route     -287.0 / -13.4   -55,552      -93.6 FF  1
 r13    262f4c0        detailed route   -44.9 / 2.3      -5,944       +6.3 FF   1,829     28,638  n/a        159,430
 r14    262f4c0        detailed route   -42.5 / 5.9      -217         +1.0 FF   1,302     75,042  36,389     154,595
 r15    262f4c0        GDS              -748.3 / 172.4   -311,966     -46.5 FF  28        12,599  35,869     159,041
-r16    34d6a34        detailed route   -254.7 / 181.3   -108,159     -27.2 FF  30        539     36,480     166,351
+r16    34d6a34        GDS              -152.8 / 181.4   -21,904      -50.8 FF  30        539     36,480     166,351
 =====  =============  ===============  ===============  ===========  ========  ========  ======  =========  =========
 
 Area is standard-cell area, macros excluded (11,324 um2 for the nine SRAMs).
@@ -53,9 +53,10 @@ the router's count after the second route's two iterations, its area that
 after the repair, and its instances are counted without fillers. After its
 trees and their repair r15 stood at -0.3 / +178.3 ps, and after the repair
 on the first routed database at -45.4 ps and +8.0 ps of hold.
-r16's timing is that of its detailed route on OpenRCX parasitics, before
+r16's timing is that of its final database on OpenRCX parasitics, after
 the threshold swaps (after the repair on the global routes it stood at
--218.1 ps, TNS -89,622 ps, hold -44.3 ps FF there); its overflow is that
+-218.1 ps, TNS -89,622 ps, hold -44.3 ps FF there, and on its detailed
+route before the swaps at -254.7 ps, TNS -108,159 ps, hold -27.2 ps FF); its overflow is that
 of its first global route, its DRC figure the router's count after its fourth
 iteration, and its area and instances are after that repair (commit
 34d6a34 for synthesis, 27eca37 for the stages after the trees).

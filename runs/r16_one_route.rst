@@ -186,10 +186,32 @@ The resizer estimates the swapped cells' nets again from placement, so
 the figures after the swaps are its own; the final stage's extraction
 gives the block's.
 
+Final stage
+===========
+
+The final stage (fill, final extraction with OpenRCX, GDS) on the swapped
+database:
+
+.. code-block:: text
+
+   6_final, flow SDC               SS                 FF
+   core_clk setup WNS (ps)       -152.8             +202.3
+   setup TNS (ps)               -21,904.4              0.0
+   core_clk hold WNS (ps)         -12.0              -50.8
+   eth_clk setup / hold (ps)    +181.4 / +2.9     +421.1 / -0.8
+
+The extraction of the final stage puts setup 20.5 ps better than the
+resizer's own view after the swaps. Hold at FF went from -27.2 to
+-50.8 ps: the swaps made data paths faster and nothing guarded hold.
+The worst hold path at FF runs from the core reset synchronizer to
+u_apb_regs/u_settings_sync/cfg_loaded, captured through
+clkbuf_4_4_0_core_clk_root_regs (60.7 fF) and a leaf that takes 208 ps,
+the trunk into the channel between the reorder SRAMs named above. The
+routed picture ``doc/layout_routed.png`` is drawn from this GDS.
+
 Not run
 =======
 
-When this record was written, the final stage was running on the swapped
-database, and sign-off had not been run
-on r16. The trial with clocks on M6 and M7 was a global route of the tree
-stage's database without repair; no detailed route has used it.
+Sign-off has not been run on r16. The trial with clocks on M6 and M7 was
+a global route of the tree stage's database without repair; no detailed
+route of r16 used it.
