@@ -114,7 +114,8 @@ $(eval $(call stage,4_1_cts,3_dpl,$(SETUP) flow/scripts/4_1_cts.tcl,))
 $(eval $(call stage,4_2_scan,4_1_cts,$(SETUP) flow/scripts/4_2_scan_order.tcl,))
 $(eval $(call stage,4_cts,4_2_scan,$(SETUP) flow/scripts/4_3_cts_repair.tcl,))
 $(eval $(call stage,5_1_grt,4_cts,$(SETUP) flow/scripts/5_1_global_route.tcl,))
-$(eval $(call stage,5_2_route,5_1_grt,$(SETUP) flow/scripts/5_2_detail_route.tcl,))
+$(eval $(call stage,5_1b_grt,5_1_grt,$(SETUP) flow/scripts/5_1b_grt_repair.tcl,))
+$(eval $(call stage,5_2_route,5_1b_grt,$(SETUP) flow/scripts/5_2_detail_route.tcl,))
 $(eval $(call stage,5_3_eco,5_2_route,$(SETUP) flow/scripts/5_3_eco_repair.tcl,))
 $(eval $(call stage,6_final,5_3_eco,$(SETUP) flow/scripts/6_1_finish.tcl scripts/write_gds.sh,))
 
@@ -130,7 +131,10 @@ $(BUILD)/4_cts.odb: $(BUILD)/stamps/4_cts.sha | $(BUILD)/4_2_scan.odb
 $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/5_1_grt.sha | $(BUILD)/4_cts.odb
 	$(OPENROAD) flow/scripts/5_1_global_route.tcl > $(BUILD)/logs/5_1_global_route.log 2>&1
 
-$(BUILD)/5_2_route.odb: $(BUILD)/stamps/5_2_route.sha | $(BUILD)/5_1_grt.odb
+$(BUILD)/5_1b_grt.odb: $(BUILD)/stamps/5_1b_grt.sha | $(BUILD)/5_1_grt.odb
+	$(OPENROAD) flow/scripts/5_1b_grt_repair.tcl > $(BUILD)/logs/5_1b_grt_repair.log 2>&1
+
+$(BUILD)/5_2_route.odb: $(BUILD)/stamps/5_2_route.sha | $(BUILD)/5_1b_grt.odb
 	$(OPENROAD) flow/scripts/5_2_detail_route.tcl > $(BUILD)/logs/5_2_detail_route.log 2>&1
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/5_3_eco.sha | $(BUILD)/5_2_route.odb

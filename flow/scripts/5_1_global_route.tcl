@@ -21,9 +21,19 @@ load_stage 4_cts
 set block [ord::get_db_block]
 
 # Layers
-# Signals use M2 to M7 and clocks M4 to M7. M1 carries the rails and the
-# cells' own pins only. M8 and M9 belong to the power grid.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Signals use M2 to M7 and clock trees M6 and M7. M1 carries the rails and
+# the cells' own pins only. M8 and M9 belong to the power grid.
+# With clocks on M4 to M7, the tree's trunk nets into the channels between
+# the reorder SRAMs, whose obstructions cover M1 to M4, went round the
+# macros: on r16's tree, clknet_4_4_0_core_clk_root_regs (HPWL 84 um) was
+# routed up and over the row, 55 fF, and its sinks arrived 184 ps after
+# its driver where placement estimates gave 19 ps. On M6 (12 ohm/um
+# against M4's 20) and M7, over the macros, core_clk's register arrivals
+# at SS came to a mean of 354 ps and a 99th percentile of 456 ps, against
+# 375 and 575 ps on M4 to M7 and 350 and 394 ps on placement estimates,
+# and setup before repair to -296.0 ps against -402.6 ps (trial on r16's
+# tree stage, global routes without repair).
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Clock non-default rules

@@ -11,9 +11,9 @@ source [file join [file dirname [info script]] setup.tcl]
 # space beside its 47 GB.
 set route_threads 10
 set_thread_count $route_threads
-read_db $pnr_dir/5_1_grt.odb
-read_guides $pnr_dir/5_1_grt.guide
-set_routing_layers -signal M2-M7 -clock M4-M7
+read_db $pnr_dir/5_1b_grt.odb
+read_guides $pnr_dir/5_1b_grt.guide
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # This is the block's one detailed route: the repair stage after it swaps
 # threshold flavours only and routes nothing. The router keeps the places
@@ -23,10 +23,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # iterations take 35 to 60 minutes each, so the count is bounded to keep
 # the stage within one working session: -droute_end_iter N runs
 # iterations 0 to N. The first three rip up every net of a tile; from the
-# fourth on, the router works only around the violations left.
+# fourth on, the router works only around the violations left. On r16 the
+# first three took 51, 59 and 42 minutes and left 11,239 violations, and
+# the fourth took 23 minutes to 539, so three more of that kind follow.
 set route_args [list \
   -output_drc $report_dir/5_2_route_drc.rpt \
-  -droute_end_iter 3 \
+  -droute_end_iter 6 \
   -verbose 1]
 
 detailed_route {*}$route_args

@@ -3,12 +3,17 @@
 # ============================================================================
 # The detailed route is the block's last routing. What setup slack it
 # loses against the global routes is won back here by swapping cells on
-# failing paths to a faster threshold-voltage flavour. The kit draws the
+# failing paths to a faster threshold-voltage flavour, and hold that fails
+# is repaired by swapping cells to a slower one. The kit draws the
 # three flavours of a cell with one outline and the same pins, so a swap
 # leaves every wire valid and needs no rerouting; the stage checks that
 # no cell was added, removed, moved, turned or given another outline.
-# Hold and slew are not repaired here: both need new or bigger cells, and
-# so new routing (see runs/ for r15, where that rerouting undid the repair).
+# Swaps that speed a cell up can break hold, and buffers or bigger cells
+# for hold need new routing (see runs/ for r15, where that rerouting undid
+# the repair). So the cells on tight hold paths are held out of the setup
+# swaps, and hold that still fails afterwards is repaired by swaps the
+# other way, to a slower flavour, on cells with setup slack to spare.
+# Slew is not repaired here.
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
@@ -61,7 +66,7 @@ proc slvt_share {} {
 # round runs inside an incremental global route. Those global routes serve
 # only the resizer's estimates of the swapped cells' nets; the detailed
 # wires stay as they are, and the final stage extracts them again.
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set share [slvt_share]
 puts [format "vt swap: SLVT share %.1f%% before the swaps" [expr {100 * $share}]]
@@ -69,10 +74,103 @@ if {$share >= $slvt_limit} {
   set_dont_use [get_lib_cells */*_SL]
 }
 global_route -start_incremental -allow_congestion
+
+# Hold guard
+# On r16 the setup swaps, unguarded, took hold at FF from -27.2 to -50.8
+# ps on the final database. Every cell on the worst hold path of each
+# endpoint whose hold slack at either corner is under hold_guard is marked
+# dont_touch for the setup swaps, and released after them.
+set hold_guard 15
+proc pin_inst {pin} {
+  # the database instance of a path point's pin; NULL for a port (names
+  # cannot serve: the database keeps the brackets of array flops escaped)
+  if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
+    return NULL
+  }
+  return [$iterm getInst]
+}
+set tight [find_timing_paths -path_delay min -slack_max $hold_guard \
+  -group_path_count 1000000 -endpoint_path_count 1]
+set guarded [dict create]
+foreach path_end $tight {
+  foreach point [get_property $path_end points] {
+    set inst [pin_inst [get_property $point pin]]
+    if {$inst ne "NULL" && $inst ne ""} { dict set guarded [$inst getName] $inst }
+  }
+}
+dict for {name inst} $guarded { $inst setDoNotTouch 1 }
+puts "hold guard: [dict size $guarded] cells on [llength $tight] hold paths under $hold_guard ps held out of the setup swaps"
+
 repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -skip_size_down -repair_tns 100 -max_passes 10
+dict for {name inst} $guarded { $inst setDoNotTouch 0 }
+puts [format "vt swap: SLVT share %.1f%% after the setup swaps" [expr {100 * [slvt_share]}]]
+
+# Hold by swaps to a slower flavour
+# For each endpoint that fails hold, the cells of its worst hold path are
+# swapped one flavour slower (SLVT to LVT, LVT to RVT), in order of setup
+# slack, while the path still fails and the cell's worst setup slack at
+# either corner exceeds setup_keep. Rounds repeat until hold is met or a
+# round swaps nothing.
+set setup_keep 40
+proc slower_master {name} {
+  if {[regsub {_SL$} $name {_L} slower]} { return $slower }
+  if {[regsub {_L$} $name {_R} slower]} { return $slower }
+  return ""
+}
+set hold_swaps 0
+for {set round 1} {$round <= 8} {incr round} {
+  set failing [find_timing_paths -path_delay min -slack_max 0 \
+    -group_path_count 1000000 -endpoint_path_count 1]
+  if {![llength $failing]} break
+  # Every path is read before the first swap: a timing update frees the
+  # paths that find_timing_paths returned (reading one afterwards crashed
+  # in a trial); pins and instances stay valid.
+  set work {}
+  foreach path_end $failing {
+    set outputs {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && [pin_inst $pin] ne "NULL"} {
+        lappend outputs $pin
+      }
+    }
+    lappend work [list [get_property $path_end endpoint] $outputs]
+  }
+  set failing_count [llength $failing]
+  unset failing
+  set round_swaps 0
+  foreach item $work {
+    lassign $item end_pin outputs
+    set candidates {}
+    foreach pin $outputs {
+      set slower [slower_master [get_property [$pin instance] ref_name]]
+      if {$slower eq ""} continue
+      set lib_cell [lindex [get_lib_cells -quiet */$slower] 0]
+      if {$lib_cell eq ""} continue
+      lappend candidates [list [get_property $pin slack_max] $pin $lib_cell]
+    }
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      lassign $candidate - pin lib_cell
+      if {[get_property $end_pin slack_min] >= 0} break
+      if {[get_property $pin slack_max] <= $setup_keep} continue
+      set inst [$pin instance]
+      set master [lindex [get_lib_cells */[get_property $inst ref_name]] 0]
+      replace_cell $inst $lib_cell
+      if {[get_property $pin slack_max] <= 0} {
+        replace_cell $inst $master
+        continue
+      }
+      incr round_swaps
+    }
+  }
+  puts "hold swap round $round: $failing_count failing endpoints, $round_swaps swaps"
+  incr hold_swaps $round_swaps
+  if {!$round_swaps} break
+}
+puts "hold swap: $hold_swaps cells swapped to a slower flavour"
 global_route -end_incremental -allow_congestion
-puts [format "vt swap: SLVT share %.1f%% after the swaps" [expr {100 * [slvt_share]}]]
+puts [format "vt swap: SLVT share %.1f%% after the hold swaps" [expr {100 * [slvt_share]}]]
 
 # Check: threshold-voltage swaps only
 set swapped 0
@@ -115,4 +213,8 @@ puts "vt swap: $swapped cells swapped, no outline, place or cell count changed"
 global_connect
 check_supplies
 save_stage 5_3_eco
+# No timing summary here: after the swaps this session's total negative
+# slack is wrong (-7,916,098 ps at SS in a trial on r16's route, where a
+# fresh load of the saved database gave -40,487 ps; worst slacks agreed).
+# The final stage extracts and times the swapped block afresh.
 report_design_area
