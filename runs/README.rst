@@ -30,7 +30,8 @@ r12    739c48a        global route     -287.0 / -13.4   -55,552      -93.6 FF  1
 r13    262f4c0        detailed route   -44.9 / 2.3      -5,944       +6.3 FF   1,829     28,638  n/a        159,430
 r14    262f4c0        detailed route   -42.5 / 5.9      -217         +1.0 FF   1,302     75,042  36,389     154,595
 r15    262f4c0        GDS              -748.3 / 172.4   -311,966     -46.5 FF  28        12,599  35,869     159,041
-r16    34d6a34        GDS              -152.8 / 181.4   -21,904      -50.8 FF  30        539     36,480     166,351
+r16    34d6a34        detailed route   -254.7 / 181.3   -108,159     -27.2 FF  30        539     36,480     166,351
+r17    34d6a34        GDS              -75.1 / 178.8    -2,573       +0.4 FF   422       6       36,145     161,747
 =====  =============  ===============  ===============  ===========  ========  ========  ======  =========  =========
 
 Area is standard-cell area, macros excluded (11,324 um2 for the nine SRAMs).
@@ -53,13 +54,22 @@ the router's count after the second route's two iterations, its area that
 after the repair, and its instances are counted without fillers. After its
 trees and their repair r15 stood at -0.3 / +178.3 ps, and after the repair
 on the first routed database at -45.4 ps and +8.0 ps of hold.
-r16's timing is that of its final database on OpenRCX parasitics, after
+r16's timing is that of its detailed route on OpenRCX parasitics, before
 the threshold swaps (after the repair on the global routes it stood at
--218.1 ps, TNS -89,622 ps, hold -44.3 ps FF there, and on its detailed
-route before the swaps at -254.7 ps, TNS -108,159 ps, hold -27.2 ps FF); its overflow is that
+-218.1 ps, TNS -89,622 ps, hold -44.3 ps FF there); its swap stage
+deleted the wires of 2,933 nets, so its final database and GDS are void; its overflow is that
 of its first global route, its DRC figure the router's count after its fourth
 iteration, and its area and instances are after that repair (commit
 34d6a34 for synthesis, 27eca37 for the stages after the trees).
+r17's timing is that of its final database on OpenRCX parasitics, after
+the guarded threshold swaps (on its detailed route before them -139.4 ps,
+TNS -8,299 ps, hold +0.4 ps FF on core_clk); its overflow is that of its
+first global route (the second's was 352), its DRC figure the router's
+count after its seventh iteration, its area after the second repair, and
+its instances are counted without fillers, taps and SRAMs included
+(commit 34d6a34 for synthesis, r16's databases up to the trees, and
+d112f47 for the stages after them, with the swap stage as committed
+after it, which keeps the wires).
 
 Records:
 
@@ -87,6 +97,9 @@ Records:
 - ``r16_one_route.rst``: r16, repair on the global routes' parasitics
   before one detailed route, the clock tree timed on its global routes,
   and the trial with clocks on M6 and M7.
+- ``r17_second_round.rst``: r17, clock trees on M6 and M7, a second
+  global route and repair with port buffers, seven route iterations, and
+  threshold swaps with a hold guard.
 - ``r04_placer_repair.rst``: why the placer's own repair was made virtual,
   and the placed figures of r05, whose global placement was neither timing-
   nor routability-driven.

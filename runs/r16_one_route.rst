@@ -20,7 +20,8 @@ after the trees rearranged (27eca37):
   held in place;
 - ``5_2`` is the block's one detailed route, bounded at four iterations;
 - ``5_3`` swaps cells on failing paths to a faster threshold flavour on
-  OpenRCX parasitics, which changes no wire;
+  OpenRCX parasitics, meant to change no wire (but see "Threshold swaps"
+  below: the global router deleted the wires of the swapped cells' nets);
 - r15's second detailed route after the repair is gone.
 
 Floorplan, placement and the tree stage are r15's scripts. Figures are at
@@ -183,31 +184,26 @@ another outline:
    SLVT share of instances              18.1%           18.8%
 
 The resizer estimates the swapped cells' nets again from placement, so
-the figures after the swaps are its own; the final stage's extraction
-gives the block's.
+the figures after the swaps are its own.
+
+The stage was wrong in a way its check did not see: the global router
+that the swaps ran inside deleted the detailed wire of every net of a
+swapped cell. In r16's saved 5_3 database 2,933 of 155,923 signal nets
+have no wire at all (none in the route's database). This was found on
+r17 and checked on r16's databases afterwards. The stage now detaches
+the wires during the swaps and checks every net's wire afterwards.
 
 Final stage
 ===========
 
-The final stage (fill, final extraction with OpenRCX, GDS) on the swapped
-database:
-
-.. code-block:: text
-
-   6_final, flow SDC               SS                 FF
-   core_clk setup WNS (ps)       -152.8             +202.3
-   setup TNS (ps)               -21,904.4              0.0
-   core_clk hold WNS (ps)         -12.0              -50.8
-   eth_clk setup / hold (ps)    +181.4 / +2.9     +421.1 / -0.8
-
-The extraction of the final stage puts setup 20.5 ps better than the
-resizer's own view after the swaps. Hold at FF went from -27.2 to
--50.8 ps: the swaps made data paths faster and nothing guarded hold.
-The worst hold path at FF runs from the core reset synchronizer to
-u_apb_regs/u_settings_sync/cfg_loaded, captured through
-clkbuf_4_4_0_core_clk_root_regs (60.7 fF) and a leaf that takes 208 ps,
-the trunk into the channel between the reorder SRAMs named above. The
-routed picture ``doc/layout_routed.png`` is drawn from this GDS.
+The final stage (fill, final extraction with OpenRCX, GDS) ran on the
+swapped database and reported core_clk -152.8 ps setup (TNS -21,904 ps)
+at SS and -50.8 ps hold at FF. Those figures and that GDS are not of the
+detailed route: the swap stage had deleted 2,933 nets' wires (above),
+so they are void, and the routed picture that had been drawn from that GDS was
+replaced by r17's. r16's last valid timing is that of its detailed route
+before the swaps: -254.7 ps setup (TNS -108,159 ps), hold -12.6 ps at SS
+and -27.2 ps at FF.
 
 Not run
 =======

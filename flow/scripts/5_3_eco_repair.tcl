@@ -43,6 +43,20 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [footprint $inst]]
 }
 
+# Wires before the swaps
+# Every routed net's wire, by the size of its encoding (entries and
+# shapes), to check afterwards that no wire was lost or changed (see the
+# swaps below).
+proc wire_lengths {block} {
+  set lengths [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { dict set lengths [$net getName] [list [$wire length] [$wire count]] }
+  }
+  return $lengths
+}
+set wires_before [wire_lengths $block]
+
 # SLVT share
 # The specification allows at most 32% of the instances in SLVT. The swaps
 # may not take the share past slvt_limit; at the limit SLVT is barred and
@@ -63,9 +77,14 @@ proc slvt_share {} {
 # One round on the extracted parasitics. The resizer reports each swap to
 # the global router, which must hold the block's routes for it (without
 # them the callback crashed in a trial on r15's final database), so the
-# round runs inside an incremental global route. Those global routes serve
-# only the resizer's estimates of the swapped cells' nets; the detailed
-# wires stay as they are, and the final stage extracts them again.
+# swaps run after global_route -start_incremental. That router deletes
+# the detailed wire of every net of a swapped cell as the swap is
+# reported (r16 lost 2,933 nets' wires that way and r17 626, which the
+# wire check below now catches; 609 on r17 with the incremental route
+# not ended). So every wire is detached from its net before the swaps
+# and attached again after them, the incremental route is never ended,
+# and the final stage extracts the detailed wires again. The wires are
+# compared after the extraction above, which re-encodes them.
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set share [slvt_share]
@@ -74,6 +93,15 @@ if {$share >= $slvt_limit} {
   set_dont_use [get_lib_cells */*_SL]
 }
 global_route -start_incremental -allow_congestion
+set held_wires {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $wire detach
+    lappend held_wires $net $wire
+  }
+}
+puts "wires: [expr {[llength $held_wires] / 2}] detached for the swaps"
 
 # Hold guard
 # On r16 the setup swaps, unguarded, took hold at FF from -27.2 to -50.8
@@ -169,7 +197,11 @@ for {set round 1} {$round <= 8} {incr round} {
   if {!$round_swaps} break
 }
 puts "hold swap: $hold_swaps cells swapped to a slower flavour"
-global_route -end_incremental -allow_congestion
+foreach {net wire} $held_wires {
+  if {[$net getWire] ne "NULL"} { error "wires: [$net getName] got a wire during the swaps" }
+  $wire attach $net
+}
+puts "wires: attached again"
 puts [format "vt swap: SLVT share %.1f%% after the hold swaps" [expr {100 * [slvt_share]}]]
 
 # Check: threshold-voltage swaps only
@@ -205,10 +237,20 @@ dict for {name value} $before {
     incr faults
   }
 }
-if {$faults} {
-  error "vt swap: $faults cells changed beyond their threshold flavour"
+set wires_after [wire_lengths $block]
+dict for {name length} $wires_before {
+  if {![dict exists $wires_after $name]} {
+    incr faults
+    if {$faults <= 20} { puts "vt swap: net $name lost its wire" }
+  } elseif {[dict get $wires_after $name] ne $length} {
+    incr faults
+    if {$faults <= 20} { puts "vt swap: net $name's wire changed" }
+  }
 }
-puts "vt swap: $swapped cells swapped, no outline, place or cell count changed"
+if {$faults} {
+  error "vt swap: $faults cells or wires changed beyond threshold flavours"
+}
+puts "vt swap: $swapped cells swapped, no outline, place, cell count or wire changed"
 
 global_connect
 check_supplies
