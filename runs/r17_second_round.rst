@@ -195,7 +195,10 @@ u_frame_builder/fb_valid into u_replay/u_tx_skid slot_data registers.
 
 161,747 instances (8,153 taps and the nine SRAMs included, fillers not),
 36,145 um2 of standard cells. ``doc/layout_routed.png`` is drawn from
-this GDS.
+this GDS. The swap and final stages were run once more with the swap
+stage exactly as committed (its last edit before the commit was to a
+comment); the final summary came out identical.
+
 Not run
 =======
 
