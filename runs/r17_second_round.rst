@@ -199,10 +199,38 @@ this GDS. The swap and final stages were run once more with the swap
 stage exactly as committed (its last edit before the commit was to a
 comment); the final summary came out identical.
 
+DRC and LVS
+===========
+
+``signoff run --only drc,lvs`` on r17's GDS (commit eca7da4, 35 minutes
+for DRC on 180 of the die's 900 windows, 11 for LVS):
+
+.. code-block:: text
+
+   LVS    6 of 7 items pass; no short between nets (r13: 664)
+          fail: 21 wires, vias or pins of the database missing from the
+          GDS, all on M2 (176.694 22.563, 190.374 45.855, 122.556 53.037,
+          74.676 92.997, 214.314 112.743 um and 16 more)
+   DRC    2 of 9 items pass
+          V1.M2.EN.2   48,522   V1 enclosure by M2 on one side, 5 nm
+          M3.S.6        5,346   M3 corner-to-corner spacing, 20 nm
+          M2.S.6        1,003   M2 corner-to-corner spacing, 20 nm
+          V1.S.3           34   V1 corner-to-corner spacing without end-caps
+          M4.S.2            6   M4 horizontal spacing
+          M2.S.2            2   M2 spacing
+          and the 21 missing M2 shapes above
+
+The rules r13 broke below the inner corner (M4.S.2 840 and others) are
+gone with the router's shorts. The ones left are spread over the block
+(the first markers sit near x 83 to 86, y 156 to 166 um, where the
+router's last violations were) and are broken by no stock block, so
+their cause lies in this flow's route or in the writing of the GDS; it
+is not yet found.
+
 Not run
 =======
 
-Sign-off has not been run on r17. The stage 5_1b's comment gives 41 as
+The whole sign-off has not been run on r17; only DRC and LVS. The stage 5_1b's comment gives 41 as
 the number of bare input ports; the stage counted 35 on this run, and
 the comment is to be corrected with the next change upstream of the
 route, since any edit to the stage reruns it and the route.

@@ -83,8 +83,11 @@ misses core_clk setup by 139.4 ps (TNS -8,299 ps), and after threshold
 swaps, with the cells of tight hold paths held out of them and every
 wire checked afterwards, the final database misses core_clk setup by
 75.1 ps (TNS -2,573 ps, 149 endpoints) at SS and meets hold at SS
-(+13.6 ps) and FF (+0.4 ps) in the flow's view. Sign-off has not been
-run on r17. The block is 2.5 times its planned size.
+(+13.6 ps) and FF (+0.4 ps) in the flow's view. Of sign-off only DRC
+and LVS have run on r17: LVS finds no short (r13: 664) and fails only on
+21 M2 shapes of the database missing from the GDS; DRC fails 7 of 9
+items, V1 enclosure by M2 (48,522) and M2/M3 corner spacing the largest,
+rules that no stock block breaks. The block is 2.5 times its planned size.
 The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
@@ -102,7 +105,7 @@ with their figures in `signoff/pending`.
 | Starting utilization over the L | 53% | 53.1% after the scan swap, 58.7% on the final layout without fillers (bar 60%) | r13, 262f4c0 |
 | SLVT share of instances | at most 32% | 18.85% on the final layout | r13 (own check at 3ef5512) |
 | Instances | about 50,000 (limit ceiling 100,000 cells) | 125,144 at the floorplan, 149,596 after the trees (not met: flop storage of 256-bit beats); r16: 152,443 after the trees, 166,351 after the repair on global-route parasitics; r17: 161,747 on its final database without fillers | r15, r16, r17, 34d6a34 |
-| Routing on M1 to M7, DRC, LVS, IR drop 3% | clean, 3% | r13 sign-off: 5,058 shorts and 37 of 40 routing items failing; DRC on 180 of 900 windows: 15 rules fail (M4.S.2 840 the most), below the inner corner; LVS: 664 shorts; IR drop 1.48% (met); power 95.2 mW at TT. r14: global route 1,302 overflowed edges (r13 1,829), 75,042 router violations after the first iteration (r13 91,603). r15: global route 28 overflowed edges, 1.68 m of wire, 9,722 router violations after three iterations; final route after the repair: 12,599 router violations (1,310 shorts) after two iterations, 1,482,590 um of wire. r16: global route 30 overflowed edges, 1.70 m of wire; one detailed route, 539 router violations (92 shorts) after four iterations; r17 (clocks on M6-M7): global routes 422 and 352 units of overflow, detailed route 6 router violations (no short) after seven iterations, 1.42 m of wire, no antenna violation | r13 (sign-off at 3ef5512), r14, r15, r16, r17 |
+| Routing on M1 to M7, DRC, LVS, IR drop 3% | clean, 3% | r13 sign-off: 5,058 shorts and 37 of 40 routing items failing; DRC on 180 of 900 windows: 15 rules fail (M4.S.2 840 the most), below the inner corner; LVS: 664 shorts; IR drop 1.48% (met); power 95.2 mW at TT. r14: global route 1,302 overflowed edges (r13 1,829), 75,042 router violations after the first iteration (r13 91,603). r15: global route 28 overflowed edges, 1.68 m of wire, 9,722 router violations after three iterations; final route after the repair: 12,599 router violations (1,310 shorts) after two iterations, 1,482,590 um of wire. r16: global route 30 overflowed edges, 1.70 m of wire; one detailed route, 539 router violations (92 shorts) after four iterations; r17 (clocks on M6-M7): global routes 422 and 352 units of overflow, detailed route 6 router violations (no short) after seven iterations, 1.42 m of wire, no antenna violation; LVS (`--only drc,lvs`, eca7da4): no short, 21 M2 shapes missing from the GDS; DRC on 180 of 900 windows: 7 of 9 items fail (V1.M2.EN.2 48,522, M3.S.6 5,346, M2.S.6 1,003) | r13 (sign-off at 3ef5512), r14, r15, r16, r17 |
 | Egress line rate (`bench_egress_util_pct`) | at least 99% | 99.97% | bench workload, 739c48a |
 | Ingress line rate (`bench_ingress_util_pct`) | at least 99% | 99.54% | bench workload, 739c48a |
 | Completion latency, last reorder write to pcie_tx | at most 10 core cycles | 8.6 to 9.3 cycles | bench latency, 739c48a |
