@@ -116,7 +116,8 @@ $(eval $(call stage,4_cts,4_2_scan,$(SETUP) flow/scripts/4_3_cts_repair.tcl,))
 $(eval $(call stage,5_1_grt,4_cts,$(SETUP) flow/scripts/5_1_global_route.tcl,))
 $(eval $(call stage,5_1b_grt,5_1_grt,$(SETUP) flow/scripts/5_1b_grt_repair.tcl,))
 $(eval $(call stage,5_2_route,5_1b_grt,$(SETUP) flow/scripts/5_2_detail_route.tcl,))
-$(eval $(call stage,5_3_eco,5_2_route,$(SETUP) flow/scripts/5_3_eco_repair.tcl,))
+$(eval $(call stage,5_2b_spef,5_2_route,$(SETUP) flow/scripts/5_2b_extract.tcl,))
+$(eval $(call stage,5_3_eco,5_2b_spef,$(SETUP) flow/scripts/5_3_eco_repair.tcl,))
 $(eval $(call stage,6_final,5_3_eco,$(SETUP) flow/scripts/6_1_finish.tcl scripts/write_gds.sh,))
 
 $(BUILD)/4_1_cts.odb: $(BUILD)/stamps/4_1_cts.sha | $(BUILD)/3_dpl.odb
@@ -137,7 +138,10 @@ $(BUILD)/5_1b_grt.odb: $(BUILD)/stamps/5_1b_grt.sha | $(BUILD)/5_1_grt.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/stamps/5_2_route.sha | $(BUILD)/5_1b_grt.odb
 	$(OPENROAD) flow/scripts/5_2_detail_route.tcl > $(BUILD)/logs/5_2_detail_route.log 2>&1
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/stamps/5_3_eco.sha | $(BUILD)/5_2_route.odb
+$(BUILD)/5_2b_routed.spef: $(BUILD)/stamps/5_2b_spef.sha | $(BUILD)/5_2_route.odb
+	$(OPENROAD) flow/scripts/5_2b_extract.tcl > $(BUILD)/logs/5_2b_extract.log 2>&1
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/stamps/5_3_eco.sha | $(BUILD)/5_2b_routed.spef
 	$(OPENROAD) flow/scripts/5_3_eco_repair.tcl > $(BUILD)/logs/5_3_eco_repair.log 2>&1
 
 $(BUILD)/6_final.odb: $(BUILD)/stamps/6_final.sha | $(BUILD)/5_3_eco.odb

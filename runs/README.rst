@@ -32,6 +32,7 @@ r14    262f4c0        detailed route   -42.5 / 5.9      -217         +1.0 FF   1
 r15    262f4c0        GDS              -748.3 / 172.4   -311,966     -46.5 FF  28        12,599  35,869     159,041
 r16    34d6a34        detailed route   -254.7 / 181.3   -108,159     -27.2 FF  30        539     36,480     166,351
 r17    34d6a34        GDS              -75.1 / 178.8    -2,573       +0.4 FF   422       6       36,145     161,747
+r18    34d6a34        GDS              -75.1 / 178.8    -2,573       +0.4 FF   422       6       36,145     161,747
 =====  =============  ===============  ===============  ===========  ========  ========  ======  =========  =========
 
 Area is standard-cell area, macros excluded (11,324 um2 for the nine SRAMs).
@@ -70,6 +71,10 @@ its instances are counted without fillers, taps and SRAMs included
 (commit 34d6a34 for synthesis, r16's databases up to the trees, and
 d112f47 for the stages after them, with the swap stage as committed
 after it, which keeps the wires).
+r18 is r17 with the extraction moved out of the swap stage, so that the
+final database keeps the router's patches; every figure is r17's, and
+its GDS passes DRC (180 windows) and LVS (commit 34d6a34 for synthesis,
+r17's databases up to the detailed route).
 
 Records:
 
@@ -100,6 +105,8 @@ Records:
 - ``r17_second_round.rst``: r17, clock trees on M6 and M7, a second
   global route and repair with port buffers, seven route iterations, and
   threshold swaps with a hold guard.
+- ``r18_route_patches.rst``: r18, the router's patches lost by the
+  extraction in the swap stage, and DRC and LVS on the GDS that keeps them.
 - ``r04_placer_repair.rst``: why the placer's own repair was made virtual,
   and the placed figures of r05, whose global placement was neither timing-
   nor routability-driven.

@@ -224,8 +224,10 @@ The rules r13 broke below the inner corner (M4.S.2 840 and others) are
 gone with the router's shorts. The ones left are spread over the block
 (the first markers sit near x 83 to 86, y 156 to 166 um, where the
 router's last violations were) and are broken by no stock block, so
-their cause lies in this flow's route or in the writing of the GDS; it
-is not yet found.
+their cause lies in this flow's route or in the writing of the GDS. The
+cause was found afterwards (record r18): the swap stage's extraction
+dropped the router's patches from the wires before the database was
+saved; r18's GDS, which keeps them, passes DRC and LVS.
 
 Not run
 =======

@@ -20,17 +20,12 @@ set ::clock_tree_built 1
 load_stage 5_2_route
 set block [ord::get_db_block]
 
-# Extraction
-# OpenRCX with the kit's rules, read over placement estimates.
-define_process_corner -ext_model_index 0 X
-proc extract {name} {
-  global pnr_dir
-  estimate_parasitics -placement
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $pnr_dir/$name.spef
-  read_spef $pnr_dir/$name.spef
-}
-extract 5_3_routed
+# Parasitics
+# The routed wires' parasitics from the extraction stage, read over
+# placement estimates. No extraction runs in this session: it would
+# re-encode the wires and drop the router's patches (see 5_2b_extract).
+estimate_parasitics -placement
+read_spef $pnr_dir/5_2b_routed.spef
 report_stage 5_3_routed
 
 # Cells before the swaps
@@ -83,8 +78,8 @@ proc slvt_share {} {
 # wire check below now catches; 609 on r17 with the incremental route
 # not ended). So every wire is detached from its net before the swaps
 # and attached again after them, the incremental route is never ended,
-# and the final stage extracts the detailed wires again. The wires are
-# compared after the extraction above, which re-encodes them.
+# and the final stage extracts the detailed wires again. The check
+# compares each wire's encoding, patches included, with the route's.
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set share [slvt_share]

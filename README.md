@@ -11,7 +11,7 @@ block, `tarragon_peb`, in ASAP7 at 1.125 GHz, with nine SRAM macros and an
 L-shaped outline whose northeast quarter belongs to the MAC and PCS.
 
 ![Placed block of run r15, cells coloured by unit, SRAMs dark grey, pins red](doc/layout_placed.png)
-![Routed block of run r17, metal M2 to M7 of the GDS, grid straps included](doc/layout_routed.png)
+![Routed block of run r18, metal M2 to M7 of the GDS, grid straps included](doc/layout_routed.png)
 
 The design is **not signed off**. The last whole sign-off, `make signoff`
 on run r13's final layout (flow and RTL of 3ef5512, RTL 262f4c0), ran every
@@ -128,7 +128,7 @@ Icarus Verilog, Python 3 with pytest, and rumur for `make model`.
 | `make ci` | the test command: model tests, sign-off of lock, design, bench, mutants and coverage, the X-check, the flow through detailed placement with its checks, and the early sign-off of the placed database |
 | `make synth` | ORFS synthesis with inferred clock gates |
 | `make place` | floorplan on the L, macros, pins, power grid, scan swap, global placement, scan chains and detailed placement |
-| `make cts`, `make route`, `make eco`, `make final` | clock trees and timing repair; global routing with timing repair on its parasitics, a second global route from scratch with buffers on bare input ports and a second repair, and the one detailed route; threshold-voltage swaps on the routed database, which change no wire (faster cells for setup with tight hold paths held out, then slower ones for hold); fill, final database and GDS |
+| `make cts`, `make route`, `make eco`, `make final` | clock trees and timing repair; global routing with timing repair on its parasitics, a second global route from scratch with buffers on bare input ports and a second repair, and the one detailed route; extraction of the route in a session of its own, and threshold-voltage swaps on the routed database, which change no wire (faster cells for setup with tight hold paths held out, then slower ones for hold); fill, final database and GDS |
 | `make signoff` | the full sign-off of the final layout and the project's own checks (scan shift, X-check, hold report, clock report, SLVT share, floorplan) |
 | `make scan-shift` | the scan shift simulation through every chain of the placed design |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
