@@ -24,7 +24,7 @@ reason = "a synchronised domain reset reaches another domain only through a two-
 # FIFO reset echoes
 [[crossing]]
 scheme = "reset"
-from   = ["u_tx_fifo.u_rd_reset_sync.stage[0][1]", "u_tx_fifo.u_wr_reset_sync.stage[0][1]", "u_frame_store.u_rd_reset_sync.stage[0][1]"]
+from   = ["u_tx_fifo.u_rd_reset_sync.stage", "u_tx_fifo.u_wr_reset_sync.stage", "u_frame_store.u_rd_reset_sync.stage"]
 modes  = ["func"]
 reason = "the synchronised copy of the far side's reset is echoed back through a two-flop synchroniser, so that a side clears its published pointers only once the other side is held"
 
@@ -34,8 +34,8 @@ reason = "the synchronised copy of the far side's reset is echoed back through a
 # Pointers
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_tx_fifo.wr_gray", "u_tx_fifo.wr_bin[3]", "u_tx_fifo.rd_gray", "u_tx_fifo.rd_bin[3]"]
-reason = "Gray-coded write and read pointers, each into a two-flop synchroniser on the other side. Synthesis merged the top Gray bit with the equal top bit of the binary count"
+from   = ["u_tx_fifo.wr_gray", "u_tx_fifo.rd_gray"]
+reason = "Gray-coded write and read pointers, each into a two-flop synchroniser on the other side"
 
 # Storage words
 [[crossing]]
@@ -50,8 +50,8 @@ reason = "FIFO words are read in the eth domain at the read pointer, which advan
 # Counts and pointer
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_frame_store.frames_gray", "u_frame_store.frames_bin[5]", "u_frame_store.bad_gray", "u_frame_store.bad_bin[2]", "u_frame_store.rd_gray", "u_frame_store.rd_bin[5]"]
-reason = "Gray-coded committed frame count, bad frame count and read pointer, each into a two-flop synchroniser. Synthesis merged each top Gray bit with the equal top bit of its binary count"
+from   = ["u_frame_store.frames_gray", "u_frame_store.bad_gray", "u_frame_store.rd_gray"]
+reason = "Gray-coded committed frame count, bad frame count and read pointer, each into a two-flop synchroniser"
 
 # Clear handshake
 [[crossing]]
@@ -62,9 +62,9 @@ reason = "request and acknowledge handshake of the eth-side clear, each level th
 # Scan chain ends
 [[crossing]]
 scheme = "other"
-from   = ["u_frame_store.storage", "u_mac_rx_port.u_skid.arrival_data", "u_mac_tx_port.skid_beat", "u_mac_tx_port.mac_tx_data"]
+from   = ["*"]
 to     = ["scan_out"]
-reason = "eth-domain flops that end scan chains drive scan_out, which is timed against core_clk in functional mode but left open by the chip and used only in shift; the chain ends follow the placement (these are r14's)"
+reason = "eth-domain flops that end scan chains drive scan_out, which is timed against core_clk in functional mode but left open by the chip and used only in shift; which flops end the chains follows the placement, so the entry names every source and only the scan_out ports"
 
 # Storage words
 [[crossing]]

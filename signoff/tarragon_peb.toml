@@ -81,12 +81,7 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes from one domain's clock tree to another"
 
-# Port bits that the interface fixes
-[[allow]]
-what   = "constant_output"
-names  = ["mac_tx_empty[0]", "mac_tx_empty[1]"]
-reason = "frames are whole double words, so mac_tx_empty is a multiple of 4 and its two low bits are always 0 (interface, MAC client stream)"
-
+# Port bits that the interface leaves unused
 [[allow]]
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
