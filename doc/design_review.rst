@@ -162,8 +162,11 @@ run that covers it. Each result names the commit or run that gave it.
        and 62.2 ps (eth_clk) at SS; the SRAMs, behind their units' clock
        gates, arrive from 6 ps before to 58 ps after the core_clk mean of
        332.5 ps, so the repair on the routed database now hangs their
-       gates early (trial: 8 to 39 ps before the mean). Not yet run on a
-       routed block
+       gates early (trial: 8 to 39 ps before the mean). Routed block r17
+       (whole sign-off at 1f3b04f, own clock report, func SS): core_clk
+       skew 209.5 ps over 25,169 sinks, not met; SRAM clocks from 31 ps
+       before to 23 ps after the core_clk mean of 316.6 ps; SRAM inputs
+       take 3,193 hold buffers (0.95% of cell area) at FF
    * - R13
      - W taken from the first synthesis counts DFFHQN, not SDFH, so
        utilization rises from 53% to 55 or 56% after the scan swap.

@@ -70,7 +70,9 @@ count after its seventh iteration, its area after the second repair, and
 its instances are counted without fillers, taps and SRAMs included
 (commit 34d6a34 for synthesis, r16's databases up to the trees, and
 d112f47 for the stages after them, with the swap stage as committed
-after it, which keeps the wires).
+after it, which keeps the wires). Its final layout went through the
+whole sign-off (``make signoff`` at 1f3b04f), whose figures its record
+gives.
 r18 is r17 with the extraction moved out of the swap stage, so that the
 final database keeps the router's patches; every figure is r17's, and
 its GDS passes DRC (180 windows) and LVS (commit 34d6a34 for synthesis,
@@ -104,7 +106,8 @@ Records:
   and the trial with clocks on M6 and M7.
 - ``r17_second_round.rst``: r17, clock trees on M6 and M7, a second
   global route and repair with port buffers, seven route iterations, and
-  threshold swaps with a hold guard.
+  threshold swaps with a hold guard, and the whole sign-off of its final
+  layout.
 - ``r18_route_patches.rst``: r18, the router's patches lost by the
   extraction in the swap stage, and DRC and LVS on the GDS that keeps them.
 - ``r04_placer_repair.rst``: why the placer's own repair was made virtual,

@@ -229,10 +229,76 @@ cause was found afterwards (record r18): the swap stage's extraction
 dropped the router's patches from the wires before the database was
 saved; r18's GDS, which keeps them, passes DRC and LVS.
 
+Whole sign-off
+==============
+
+``make signoff`` at 1f3b04f (the commit that records r17's DRC and LVS;
+build stamps equal to it, so no stage was redone) ran sign-off at six
+cores to its verdict in 17,069 s, SIGNOFF FAIL:
+
+.. code-block:: text
+
+   pass   lock, design, size, bench (18 items), coverage (99.0% lines,
+          98.7% branches), mutants (96.7%, control 85.0%), gatesim,
+          equiv, rtl, grid, placement, macros, power (87.3 mW at TT),
+          ir (1.13%), parasitics, corners, sdc, constrained, exceptions,
+          goals
+   open   slack       setup func SS -75.1 ps (149 of 75,548 endpoints,
+                      TNS -2,573 ps), TT +131.5, FF +173.8; hold SS +17.2,
+                      TT +9.7, FF output hold -0.07 ps (pcie_tx_data[16]
+                      and two more); shift +857.6 setup, +0.7 hold FF
+          electrical  slew over 320 ps: 726 pins SS, 79 TT, 50 FF
+          clocks      core_clk port registers spread 101.1 ps SS (at most
+                      44.4), 90.5 TT, 83.7 FF; clock-pin slew 162.0 ps at
+                      TT on 15 of 35,605 pins (at most 60)
+          routing     63,909 markers, no short, no open net
+          drc         54,913 markers in 180 of 900 windows
+          lvs         21 M2 shapes of the database missing from the GDS
+          record      no runs/signoff.csv
+   fail   structure   two [[allow]] entries matched nothing
+          crossings   entries named after r13's netlist
+          rtl         passed; failed only because its pending row
+                      remained
+
+The routing, DRC and LVS failures share one cause, found during this run
+(record r18): the swap stage saved the database after an extraction that
+had dropped the router's patches; sign-off's routing check says as much
+in a note. Of the routing markers, minimum area (41,271) and corner
+spacing (22,567) are nearly all; the others are 5 markers at the
+router's 6 leftover violations and 66 end-of-line and spacing markers on
+M3 and M4. Structure
+and crossings failed on configuration that followed r13's netlist; with
+the entries corrected both pass on r18.
+
+The worst setup path is the one the flow reported (ram2's write data
+through hold buffers); the flow's final summary and sign-off agree on it
+to 0.1 ps. Slew: the worst pins are an SI pin of u_apb_regs (1,045 ps)
+fed from the port buffer of scan_in[11] across the block, and nets of
+u_completion_builder (287 pins) and u_reorder (283); slew was repaired on
+the global routes before the hold buffers of the same stage were added.
+
+The project's own checks ran beside the sign-off, on the same database
+and sign-off parasitics with the scripts of 1f3b04f (``make signoff`` ran
+them again afterwards): scan shift passes through all 32 chains (1,113
+flops at most, 1,177 cycles), the X-check passes, SLVT share 19.04%, the
+final floorplan check passes. The hold report fails only at func FF
+(-0.1 ps, pcie_tx_data[16]); 19,556 hold buffers, 5.80% of standard-cell
+area (scan 1.59%, SRAM inputs 0.95%, I/O 0.44%, register to register
+2.83%). The clock report at func SS:
+
+.. code-block:: text
+
+   clock      sinks    min    mean     max    skew
+   core_clk   25,169   248.6  316.6   458.1   209.5
+   eth_clk     9,753   208.2  260.4   285.5    77.3
+   apb_clk       692   212.6  238.0   281.2    68.5
+
+SRAM clocks arrive from 31 ps before to 23 ps after core_clk's mean.
+
 Not run
 =======
 
-The whole sign-off has not been run on r17; only DRC and LVS. The stage 5_1b's comment gives 41 as
+The stage 5_1b's comment gives 41 as
 the number of bare input ports; the stage counted 35 on this run, and
 the comment is to be corrected with the next change upstream of the
 route, since any edit to the stage reruns it and the route.

@@ -75,8 +75,20 @@ Both checks failed only on their rows in signoff/pending, which named
 r13's and r17's failures; the rows are removed.
 ``doc/layout_routed.png`` is redrawn from r18's GDS.
 
+Other checks on r18
+===================
+
+``signoff run --only structure,crossings`` passes both (7 and 15 items)
+with the configuration entries corrected to the netlist of synthesis
+34d6a34 (record r17, whole sign-off). ``signoff run --only routing`` on
+r18 was started beside r17's whole sign-off and stopped by a memory
+guard (available memory under 5 GB) after 10 of its 12 strips, so it
+gave no verdict.
+
 Not run
 =======
 
-The whole sign-off was run on r17's final layout (see the runs table),
-not on r18's; the two differ only in the patches.
+The whole sign-off was run on r17's final layout (record r17), not on
+r18's; the two differ only in the patches, so every figure of that run
+other than routing, DRC and LVS stands for r18 as well, but has not been
+measured on it.

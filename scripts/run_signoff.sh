@@ -38,7 +38,9 @@ step() {
 }
 
 # Sign-off
-step signoff signoff run signoff/tarragon_peb.toml -j "$threads" --out "$signoff_out"
+# --record writes the run's main figures to runs/signoff.csv, which is
+# committed with the run's record; the next whole run is held to them.
+step signoff signoff run signoff/tarragon_peb.toml -j "$threads" --out "$signoff_out" --record
 
 # Own checks on the final layout
 spef="$signoff_out/parasitics/{corner}.spef"

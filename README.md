@@ -14,81 +14,46 @@ L-shaped outline whose northeast quarter belongs to the MAC and PCS.
 ![Routed block of run r18, metal M2 to M7 of the GDS, grid straps included](doc/layout_routed.png)
 
 The design is **not signed off**. The last whole sign-off, `make signoff`
-on run r13's final layout (flow and RTL of 3ef5512, RTL 262f4c0), ran every
-check to its verdict. It passes lock, size, design, structure, bench,
-coverage, mutants, equivalence, crossings, gate-level simulation, grid,
-placement, macros, power (95.2 mW at TT), IR drop (1.48%), corners,
-parasitics, sdc, constrained and exceptions. It fails on timing, clocks,
-electrical rules, routing, DRC and LVS, and on the RTL comparison; each
-is listed with its figure and cause in `signoff/pending`. On that layout,
-with no repair since the clock trees, core_clk misses setup by 471.2 ps at
-SS and hold by 115.9 ps at FF; the detailed route, bounded at two
-iterations, leaves 5,058 shorts, mostly below the inner corner of the L,
-where global routing overflows. The RTL comparison fails because synthesis
-renamed the words of flop arrays.
+on run r17's final layout (commit 1f3b04f; synthesis of 34d6a34), ran
+every check to its verdict, SIGNOFF FAIL, in 4 hours 45 minutes. It
+passes lock, design, size, bench, coverage, mutants (96.7%, control
+85.0%), gate-level simulation, equivalence, the RTL comparison, grid,
+placement, macros, power (87.3 mW at TT), IR drop (1.13%), parasitics,
+corners, sdc, constrained, exceptions and goals. Open, each with its
+figure and cause in `signoff/pending`:
 
-Run r15 (flow of the commit that adds `runs/r15_split_row.rst`, RTL
-262f4c0, repair and final stages of bd4c4b8) breaks the macro row into two
-banks with a full-height gap below the inner corner, puts the reorder bank
-in the SW quarter beside the completion builder and the pcie_tx pins, moves
-core_clk's pin to the inner corner, and lets clock gates drive their
-registers directly. After the trees and their repair, core_clk misses
-setup by 0.3 ps and eth_clk has 178.3 ps to spare at SS, and global
-routing overflows on 28 edges (r14: 1,302). At the tree stage eth_clk
-meets its skew and insertion targets (62.2 and 302.7 ps, placement
-parasitics) and core_clk misses them (107.3 and 390.3 ps). On the first
-detailed route (9,722 router violations after three iterations), the
-repair stage took core_clk from -440.5 to -45.4 ps at SS with hold met at
-SS and FF. Routing only the repaired nets did not fit in the machine's
-memory, so the block was routed again from scratch (12,599 violations after
-two iterations), and that route undid the repair: the final database
-misses core_clk setup by 748.3 ps at SS and hold by 46.5 ps at FF on
-OpenRCX parasitics. Sign-off has not been run on it.
+- slack: core_clk setup -75.1 ps at SS on 149 of 75,548 endpoints (met
+  at TT and FF), and output hold -0.07 ps at FF on three pcie_tx_data
+  bits; every other setup and hold figure is met in both modes at all
+  three corners;
+- electrical: 726 pins over the 320 ps slew limit at SS (79 at TT);
+- clocks: core_clk port registers spread 101.1 ps (limit 44.4), and 15
+  clock pins over the 60 ps slew limit at TT; eth_clk meets its port
+  spread;
+- routing, DRC and LVS on r17's layout: 63,909 routing markers (minimum
+  area and corner spacing), 54,913 DRC markers and 21 M2 shapes missing
+  from the GDS, no short and no open net. The cause was found: the
+  threshold-swap stage extracted parasitics in its own session, which
+  re-encodes the wires and drops the router's 286,262 patches, and then
+  saved the database. Run r18 (the extraction in a stage of its own,
+  every figure otherwise r17's) keeps them, and its GDS passes DRC (180
+  of 900 windows) and LVS in `signoff run --only drc,lvs`;
+- structure and crossings failed on configuration entries named after an
+  older netlist; corrected, both pass on r18 (`--only structure,crossings`);
+- record: that run wrote no `runs/signoff.csv`; `make signoff` now records.
 
-Run r16 (synthesis of 34d6a34, stages after the trees of 27eca37) takes
-the synthesis that keeps equal registers apart and recodes no state
-machine (it passed the RTL comparison on its netlist in a trial) through
-the trees and routing, and repairs on the global routes' parasitics
-before the block's one detailed route, so that repair and final route
-see the same wires; after the route only threshold-voltage swaps, which
-are to change no wire, remain. After the trees core_clk meets setup (-0.0 ps)
-and hold (+12.9 ps SS, +5.5 ps FF) on placement parasitics. On the
-global routes core_clk misses setup by 402.6 ps, and the repair there
-brought it to -218.1 ps, with hold at -3.1 ps SS and -44.3 ps FF and
-13,785 more hold buffers. The cause is the clock tree: on the global
-routes, tree nets into the channels between the reorder SRAMs go round
-the macros, and 2,153 of 38,879 clock pins arrive over 100 ps later
-than on the placement estimates that the tree was built on. Routing the
-trees on M6 and M7 cut that tail and the unrepaired setup miss (-296.0
-ps) in a trial, and is the change for the next run. r16's detailed
-route left 539 router violations (92 shorts) after four iterations,
-on 1.44 m of wire, and on OpenRCX parasitics misses core_clk setup by
-254.7 ps at SS and hold by 12.6 ps at SS and 27.2 ps at FF, 36.6 ps of
-setup below its global routes (r15's final route: 384 ps below).
-Threshold swaps on 1,209 cells then brought setup to -173.3 ps (TNS
--40,388 ps) in the resizer's own view, but the global router that the
-swaps ran inside deleted the wires of the swapped cells' nets (2,933
-nets left without any), so r16's final database and GDS are void. Sign-off has not
-been run on r16.
+The project's own checks, run on the same database and parasitics beside
+that sign-off with the same scripts: scan shift through all 32 chains,
+the four-state X-check, SLVT share (19.04%) and the final floorplan check
+pass; the hold report fails only on that output hold at FF (-0.1 ps;
+19,556 hold buffers, 5.80% of cell area against 10%), and the clock
+report on core_clk's skew (209.5 ps) and insertion (458.1 ps) at SS
+against 80 and 350 ps. eth_clk meets both (77.3 and 285.5 ps).
 
-Run r17 (r16's databases up to the trees, stages after them of d112f47)
-routes the clock trees on M6 and M7 only, routes the repaired block
-globally a second time from scratch and repairs it again on those
-routes, with a buffer on each input port that lacked one, and gives the
-detailed route seven iterations. On the second round's global routes
-core_clk misses setup by 84.6 ps with hold met at SS and FF; the detailed
-route ends with 6 router violations, none of them shorts (r16: 539, 92
-shorts), on 1.42 m of wire. On OpenRCX parasitics the routed block
-misses core_clk setup by 139.4 ps (TNS -8,299 ps), and after threshold
-swaps, with the cells of tight hold paths held out of them and every
-wire checked afterwards, the final database misses core_clk setup by
-75.1 ps (TNS -2,573 ps, 149 endpoints) at SS and meets hold at SS
-(+13.6 ps) and FF (+0.4 ps) in the flow's view. Of sign-off only DRC
-and LVS have run on r17: LVS finds no short (r13: 664) and fails only on
-21 M2 shapes of the database missing from the GDS; DRC fails 7 of 9
-items, V1 enclosure by M2 (48,522) and M2/M3 corner spacing the largest,
-rules that no stock block breaks. The block is 2.5 times its planned size.
+The block is about three times its planned instance count (161,747
+without fillers, against about 50,000: flop storage of 256-bit beats).
 The design is flat, so flat timing across a hierarchy does not apply.
+Earlier runs and what each decided are in `runs/`.
 
 ## Targets and results
 
@@ -97,21 +62,24 @@ with their figures in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, placed, 5% OCV | within 5% of 888.9 ps (-44 ps) at placement, 0 at sign-off | r15: -1.8 ps at placement (bar met), -0.3 ps after the trees and repair, -364.5 ps on global-route parasitics without repair, -45.4 ps after the repair on its first routed database, -748.3 ps on its final database (routed again from scratch after the repair; OpenRCX). r13 sign-off of the routed block: -471.2 ps (SS), -172.3 ps (TT), -37.3 ps (FF), no repair since the trees; the repair stage took r13 to -49.1 ps (trial, routing of the changed nets not run); r16: -0.0 ps after the trees and repair, -402.6 ps on global-route parasitics, -218.1 ps after the repair on them (clock arrivals on routed trees; record r16 in runs/), -254.7 ps on its detailed route (OpenRCX, before threshold swaps); r17: -84.6 ps on global routes after the second repair, -139.4 ps on its detailed route and -75.1 ps (TNS -2,573 ps) on its final database after guarded threshold swaps (OpenRCX) | r17, r16, r15, r13 (sign-off at 3ef5512), 262f4c0 |
-| eth_clk setup at SS, placed | as above, 1176.5 ps | r15: +373.8 ps placed, +178.3 ps after the trees; r13 routed: -33.0 ps (flow, OpenRCX), +27.6 ps after the repair trial | r15, r13, 262f4c0 |
-| Hold at SS, TT, FF inside 10% of cell area | met | r13 sign-off of the routed block: -97.1 ps SS, -110.5 ps TT, -115.9 ps FF (scan SI pins), no repair since the trees; 11,208 hold buffers, 3.22% of cell area (r14: 10,983); the repair trial on r13's routed database: +8.0 ps at SS and FF with 1,753 more buffers. r15 after the trees and repair: +15.1 ps SS, +1.2 ps FF (flow SDC, placement parasitics) with 9,027 hold buffers. r15: +8.3 ps SS and +8.0 ps FF after the repair on its first routed database (3,468 more hold buffers), -22.0 ps SS and -46.5 ps FF on its final database (OpenRCX); r16: +12.9 ps SS and +5.5 ps FF after the trees (10,892 hold buffers), -3.1 ps SS and -44.3 ps FF after the repair on global-route parasitics (24,677 hold buffers), -12.6 ps SS and -27.2 ps FF on its detailed route (OpenRCX); r17: +22.5 ps SS and +7.1 ps FF after the second repair on global routes (9,094 hold buffers added after the trees), +13.6 ps SS and +0.4 ps FF on its detailed route, +13.6 ps SS and +0.4 ps FF on its final database after guarded swaps | r13 (sign-off at 3ef5512), r15, r16, r17 |
-| core_clk and eth_clk skew, insertion at SS | 80 ps, 350 ps | r15 tree stage (placement parasitics): core_clk skew 107.3 ps, insertion 390.3 ps (latest sinks its SRAMs); eth_clk 62.2 ps and 302.7 ps (met). Routed block r13, func SS: core_clk 195.0 ps, 609.9 ps; eth_clk 142.4 ps, 559.0 ps; eth_clk port registers spread 96.3 ps (limit 58.8); clock-pin slew 296.3 ps at TT (limit 60) on 507 pins; r16 tree stage timed on its global routes: core_clk ungated registers p1/mean/p99 340/375/575 ps against 331/350/394 on placement estimates, 2,153 of 38,879 clock pins over 100 ps later (trial with clocks on M6-M7: 329/354/456) | r15, r16; r13 (sign-off and own clock check at 3ef5512) |
-| Scan chains | 32, balanced within one flop, lockup at each domain change | 32 chains of 1,114 to 1,115 flops, 2 lockups, reordered along the clock trees (5,129 leaf changes, 110.9 mm of scan wire); shift simulation passes on r12 after the trees | r12, 739c48a |
-| Starting utilization over the L | 53% | 53.1% after the scan swap, 58.7% on the final layout without fillers (bar 60%) | r13, 262f4c0 |
-| SLVT share of instances | at most 32% | 18.85% on the final layout | r13 (own check at 3ef5512) |
-| Instances | about 50,000 (limit ceiling 100,000 cells) | 125,144 at the floorplan, 149,596 after the trees (not met: flop storage of 256-bit beats); r16: 152,443 after the trees, 166,351 after the repair on global-route parasitics; r17: 161,747 on its final database without fillers | r15, r16, r17, 34d6a34 |
-| Routing on M1 to M7, DRC, LVS, IR drop 3% | clean, 3% | r13 sign-off: 5,058 shorts and 37 of 40 routing items failing; DRC on 180 of 900 windows: 15 rules fail (M4.S.2 840 the most), below the inner corner; LVS: 664 shorts; IR drop 1.48% (met); power 95.2 mW at TT. r14: global route 1,302 overflowed edges (r13 1,829), 75,042 router violations after the first iteration (r13 91,603). r15: global route 28 overflowed edges, 1.68 m of wire, 9,722 router violations after three iterations; final route after the repair: 12,599 router violations (1,310 shorts) after two iterations, 1,482,590 um of wire. r16: global route 30 overflowed edges, 1.70 m of wire; one detailed route, 539 router violations (92 shorts) after four iterations; r17 (clocks on M6-M7): global routes 422 and 352 units of overflow, detailed route 6 router violations (no short) after seven iterations, 1.42 m of wire, no antenna violation; LVS (`--only drc,lvs`, eca7da4): no short, 21 M2 shapes missing from the GDS; DRC on 180 of 900 windows: 7 of 9 items fail (V1.M2.EN.2 48,522, M3.S.6 5,346, M2.S.6 1,003) | r13 (sign-off at 3ef5512), r14, r15, r16, r17 |
-| Egress line rate (`bench_egress_util_pct`) | at least 99% | 99.97% | bench workload, 739c48a |
-| Ingress line rate (`bench_ingress_util_pct`) | at least 99% | 99.54% | bench workload, 739c48a |
-| Completion latency, last reorder write to pcie_tx | at most 10 core cycles | 8.6 to 9.3 cycles | bench latency, 739c48a |
-| Testbench runs | all pass | 12 of 12 pass | `signoff run --only lock,design,bench`, aadd2e3 bench on 262f4c0 RTL |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (survivors 15, 97, 99, 105 listed in run r13) | `signoff run --only mutants`, bench of fdffb44 on 262f4c0 RTL |
-| Coverage, lines and branches | 90% each | 99.0% and 98.7% | `signoff run --only coverage`, aadd2e3 bench on 262f4c0 RTL |
+| core_clk setup at SS, 5% OCV | within 5% of 888.9 ps (-44 ps) at placement, 0 at sign-off | placement: -1.8 ps (bar met, r15); sign-off: -75.1 ps at SS (149 endpoints, TNS -2,573 ps), +131.5 ps TT, +173.8 ps FF; open | r15; r17, `make signoff` at 1f3b04f |
+| eth_clk setup at SS | as above, 1176.5 ps | +178.8 ps at SS (met) | r17, `make signoff` at 1f3b04f |
+| Hold at SS, TT, FF inside 10% of cell area | met | +17.2 ps SS, +9.7 ps TT, -0.07 ps FF (three pcie_tx_data outputs; open), shift +0.7 ps FF; 19,556 hold buffers, 5.80% of cell area (met) | r17, `make signoff` at 1f3b04f; own hold report beside it |
+| core_clk and eth_clk skew, insertion at SS | 80 ps, 350 ps | core_clk 209.5 ps, 458.1 ps (open); eth_clk 77.3 ps, 285.5 ps (met); core_clk port registers spread 101.1 ps (limit 44.4, open); clock-pin slew 162.0 ps at TT on 15 pins (limit 60, open) | r17, `make signoff` at 1f3b04f; own clock report beside it |
+| Slew at every pin | 320 ps | 726 pins over at SS, 79 at TT, 50 at FF (open) | r17, `make signoff` at 1f3b04f |
+| Scan chains | 32, balanced within one flop, lockup at each domain change | 32 chains of 1,112 to 1,113 flops, 2 lockups, no chain ending on a synchroniser's first stage; shift simulation through every chain passes on the final layout | r17 final (own checks beside r17, `make signoff` at 1f3b04f) |
+| Starting utilization over the L | 53% | 52.9% at the start (r07); sign-off's utilisation of the final core 43.1% (cells 24,584 um2, SRAMs 11,324 um2, 83,776 um2 of core) | r07; r17, `make signoff` at 1f3b04f |
+| SLVT share of instances | at most 32% | 19.04% | r17 final (own check beside r17, `make signoff` at 1f3b04f) |
+| Instances | about 50,000 (limit ceiling 100,000 cells) | 126,111 cells after synthesis, 161,747 instances on the final layout without fillers (not met: flop storage of 256-bit beats) | r17, `make signoff` at 1f3b04f; r17 |
+| Routing on M1 to M7 | no violation, no open, no short | r17: 63,909 markers (minimum area and corner spacing, from the patches that the swap stage's extraction dropped), no short, no open net (open); r18 keeps the patches, its routing check not run to the end | r17, `make signoff` at 1f3b04f; r18 |
+| DRC, LVS | clean | r17: DRC 54,913 markers in 180 of 900 windows, LVS 21 M2 shapes missing from the GDS; r18: DRC 0 violations of the 258 judged rules in 180 windows, LVS passes (no short, no open net of 155,257) | r17, `make signoff` at 1f3b04f; r18 (`signoff run --only drc,lvs` at 06fea4d) |
+| IR drop, power | 3%; at TT on the bench workload | 1.13% (7.9 mV); 87.3 mW (SRAMs 40.3 mW, clock 14.6 mW) | r17, `make signoff` at 1f3b04f |
+| Egress line rate (`bench_egress_util_pct`) | at least 99% | 99.97% | r17, `make signoff` at 1f3b04f |
+| Ingress line rate (`bench_ingress_util_pct`) | at least 99% | 99.54% | r17, `make signoff` at 1f3b04f |
+| Completion latency, last reorder write to pcie_tx | at most 10 core cycles | 8.6 to 9.3 cycles | r17, `make signoff` at 1f3b04f |
+| Testbench runs | all pass | 18 of 18 items pass | r17, `make signoff` at 1f3b04f |
+| Mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), control 85.0% (17 of 20) | r17, `make signoff` at 1f3b04f |
+| Coverage, lines and branches | 90% each | 99.0% and 98.7% | r17, `make signoff` at 1f3b04f |
 | Protocol models (replay, tag pipeline) | no error, no deadlock | pass, 2.3 M and 0.1 M states | `make model` at 6f5aef7 |
 
 ## Tools
@@ -129,7 +97,7 @@ Icarus Verilog, Python 3 with pytest, and rumur for `make model`.
 | `make synth` | ORFS synthesis with inferred clock gates |
 | `make place` | floorplan on the L, macros, pins, power grid, scan swap, global placement, scan chains and detailed placement |
 | `make cts`, `make route`, `make eco`, `make final` | clock trees and timing repair; global routing with timing repair on its parasitics, a second global route from scratch with buffers on bare input ports and a second repair, and the one detailed route; extraction of the route in a session of its own, and threshold-voltage swaps on the routed database, which change no wire (faster cells for setup with tight hold paths held out, then slower ones for hold); fill, final database and GDS |
-| `make signoff` | the full sign-off of the final layout and the project's own checks (scan shift, X-check, hold report, clock report, SLVT share, floorplan) |
+| `make signoff` | the full sign-off of the final layout, which writes its figures to `runs/signoff.csv` (commit that file with the run's record), and the project's own checks (scan shift, X-check, hold report, clock report, SLVT share, floorplan) |
 | `make scan-shift` | the scan shift simulation through every chain of the placed design |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
