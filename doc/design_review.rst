@@ -101,7 +101,12 @@ run that covers it. Each result names the commit or run that gave it.
        registered ready with a two-entry skid.
      - bench ``stalls`` (single-cycle ready drops, mid-TLP and on eop), the
        ready-to-enable paths in the placed timing report
-     - bench passes at 2d82c5c; paths not yet read in a placed report
+     - bench passes at 2d82c5c; on r18's final database (flow SDC, OpenRCX
+       parasitics, SS) the worst path from pcie_tx_ready runs through its
+       port buffer, one OR2 and a buffer tree of 15 loads into
+       pcie_tx_eop's register with 200.1 ps to spare, and the worst from
+       mac_tx_ready reaches the enable of the output registers' clock gate
+       with 242.3 ps
    * - R8
      - A 48-beat frame is acknowledged 723 ns after its first beat against
        602 ns of ring, so egress stalls near 181 Gb/s.
