@@ -278,8 +278,10 @@ u_completion_builder (287 pins) and u_reorder (283); slew was repaired on
 the global routes before the hold buffers of the same stage were added.
 
 The project's own checks ran beside the sign-off, on the same database
-and sign-off parasitics with the scripts of 1f3b04f (``make signoff`` ran
-them again afterwards): scan shift passes through all 32 chains (1,113
+and sign-off parasitics with the scripts of 1f3b04f (``make signoff``
+then ran its own phase: scan shift and the X-check passed, the hold report
+gave the same figures, and the run was stopped by hand during the clock
+report to land the results within the working session): scan shift passes through all 32 chains (1,113
 flops at most, 1,177 cycles), the X-check passes, SLVT share 19.04%, the
 final floorplan check passes. The hold report fails only at func FF
 (-0.1 ps, pcie_tx_data[16]); 19,556 hold buffers, 5.80% of standard-cell

@@ -43,7 +43,9 @@ figure and cause in `signoff/pending`:
 - record: that run wrote no `runs/signoff.csv`; `make signoff` now records.
 
 The project's own checks, run on the same database and parasitics beside
-that sign-off with the same scripts: scan shift through all 32 chains,
+that sign-off with the same scripts (`make signoff`'s own phase then
+passed scan shift and the X-check and repeated the hold report's figures,
+and was stopped by hand during the clock report): scan shift through all 32 chains,
 the four-state X-check, SLVT share (19.04%) and the final floorplan check
 pass; the hold report fails only on that output hold at FF (-0.1 ps;
 19,556 hold buffers, 5.80% of cell area against 10%), and the clock
