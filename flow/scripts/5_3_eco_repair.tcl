@@ -13,7 +13,7 @@
 # the repair). So the cells on tight hold paths are held out of the setup
 # swaps, and hold that still fails afterwards is repaired by swaps the
 # other way, to a slower flavour, on cells with setup slack to spare.
-# Slew is not repaired here.
+# Pins over the slew limit get their drivers swapped to a faster flavour.
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
@@ -134,8 +134,11 @@ puts [format "vt swap: SLVT share %.1f%% after the setup swaps" [expr {100 * [sl
 # swapped one flavour slower (SLVT to LVT, LVT to RVT), in order of setup
 # slack, while the path still fails and the cell's worst setup slack at
 # either corner exceeds setup_keep. Rounds repeat until hold is met or a
-# round swaps nothing.
+# round swaps nothing. Hold counts as met at hold_target, not at zero:
+# sign-off's own extraction read r17's worst output hold at FF 0.5 ps
+# below this stage's figure (-0.07 against +0.4 ps on pcie_tx_data[16]).
 set setup_keep 40
+set hold_target 2.0
 proc slower_master {name} {
   if {[regsub {_SL$} $name {_L} slower]} { return $slower }
   if {[regsub {_L$} $name {_R} slower]} { return $slower }
@@ -143,7 +146,7 @@ proc slower_master {name} {
 }
 set hold_swaps 0
 for {set round 1} {$round <= 8} {incr round} {
-  set failing [find_timing_paths -path_delay min -slack_max 0 \
+  set failing [find_timing_paths -path_delay min -slack_max $hold_target \
     -group_path_count 1000000 -endpoint_path_count 1]
   if {![llength $failing]} break
   # Every path is read before the first swap: a timing update frees the
@@ -175,7 +178,7 @@ for {set round 1} {$round <= 8} {incr round} {
     }
     foreach candidate [lsort -real -decreasing -index 0 $candidates] {
       lassign $candidate - pin lib_cell
-      if {[get_property $end_pin slack_min] >= 0} break
+      if {[get_property $end_pin slack_min] >= $hold_target} break
       if {[get_property $pin slack_max] <= $setup_keep} continue
       set inst [$pin instance]
       set master [lindex [get_lib_cells */[get_property $inst ref_name]] 0]
@@ -192,6 +195,72 @@ for {set round 1} {$round <= 8} {incr round} {
   if {!$round_swaps} break
 }
 puts "hold swap: $hold_swaps cells swapped to a slower flavour"
+
+# Slew by swaps to a faster flavour
+# Nets that the detailed route made longer than their global routes can
+# leave pins over the kit's 320 ps slew limit, which no buffer can mend
+# here. The driver of each such pin is swapped one flavour faster (RVT to
+# LVT, LVT to SLVT while the SLVT share allows), and the swap is undone if
+# the pin's slew does not fall or the driver's output pin then holds less
+# than hold_target of hold slack. Three rounds at most.
+proc faster_master {name} {
+  if {[regsub {_R$} $name {_L} faster]} { return $faster }
+  if {[regsub {_L$} $name {_SL} faster]} { return $faster }
+  return ""
+}
+proc slew_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return $pins
+}
+set slew_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [slew_violations]
+  if {![llength $violations]} break
+  set drivers [dict create]
+  foreach name $violations {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      if {[pin_inst $driver] ne "NULL"} { dict lappend drivers [get_full_name $driver] $name }
+    }
+  }
+  set round_swaps 0
+  dict for {driver_name loads} $drivers {
+    set driver [get_pins $driver_name]
+    set inst [$driver instance]
+    set old_name [get_property $inst ref_name]
+    set faster [faster_master $old_name]
+    if {$faster eq ""} continue
+    if {[string match *_SL $faster] && [slvt_share] >= $slvt_limit} continue
+    set lib_cell [lindex [get_lib_cells -quiet */$faster] 0]
+    if {$lib_cell eq ""} continue
+    set worst_before 0.0
+    foreach load $loads { set worst_before [expr {max($worst_before, [get_property [get_pins $load] slew_max_rise], [get_property [get_pins $load] slew_max_fall])}] }
+    set hold_before [get_property $driver slack_min]
+    set master [lindex [get_lib_cells */$old_name] 0]
+    replace_cell $inst $lib_cell
+    set worst_after 0.0
+    foreach load $loads { set worst_after [expr {max($worst_after, [get_property [get_pins $load] slew_max_rise], [get_property [get_pins $load] slew_max_fall])}] }
+    set hold_after [get_property $driver slack_min]
+    if {$worst_after >= $worst_before || ($hold_after < $hold_target && $hold_after < $hold_before)} {
+      replace_cell $inst $master
+      continue
+    }
+    incr round_swaps
+  }
+  puts "slew swap round $round: [llength $violations] pins over the limit, $round_swaps swaps"
+  incr slew_swaps $round_swaps
+  if {!$round_swaps} break
+}
+puts "slew swap: $slew_swaps drivers swapped to a faster flavour, [llength [slew_violations]] pins over the limit left"
 foreach {net wire} $held_wires {
   if {[$net getWire] ne "NULL"} { error "wires: [$net getName] got a wire during the swaps" }
   $wire attach $net
