@@ -52,6 +52,14 @@ pass; the hold report fails only on that output hold at FF (-0.1 ps;
 report on core_clk's skew (209.5 ps) and insertion (458.1 ps) at SS
 against 80 and 350 ps. eth_clk meets both (77.3 and 285.5 ps).
 
+Run r19 (commit 4936eb2) takes on the clocks, electrical and output-hold
+items in the second global route's repair and the swap stage; on its
+global routes the core_clk port registers spread 27.2 ps at SS (limit
+44.4), setup reads -129.0 ps on core_clk (TNS -1,394 ps, 66 endpoints,
+against r18's -84.6 ps and -3,904 ps) and one scan_out path -208.6 ps.
+Its detailed route and sign-off had not ended at this commit
+(`runs/r19_port_clocks.rst`).
+
 The block is about three times its planned instance count (161,747
 without fillers, against about 50,000: flop storage of 256-bit beats).
 The design is flat, so flat timing across a hierarchy does not apply.
@@ -64,7 +72,7 @@ with their figures in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV | within 5% of 888.9 ps (-44 ps) at placement, 0 at sign-off | placement: -1.8 ps (bar met, r15); sign-off: -75.1 ps at SS (149 endpoints, TNS -2,573 ps), +131.5 ps TT, +173.8 ps FF; open | r15; r17, `make signoff` at 1f3b04f |
+| core_clk setup at SS, 5% OCV | within 5% of 888.9 ps (-44 ps) at placement, 0 at sign-off | placement: -0.3 ps (bar met, r18, synthesis 34d6a34); sign-off: -75.1 ps at SS (149 endpoints, TNS -2,573 ps), +131.5 ps TT, +173.8 ps FF; open | r18; r17, `make signoff` at 1f3b04f |
 | eth_clk setup at SS | as above, 1176.5 ps | +178.8 ps at SS (met) | r17, `make signoff` at 1f3b04f |
 | Hold at SS, TT, FF inside 10% of cell area | met | +17.2 ps SS, +9.7 ps TT, -0.07 ps FF (three pcie_tx_data outputs; open), shift +0.7 ps FF; 19,556 hold buffers, 5.80% of cell area (met) | r17, `make signoff` at 1f3b04f; own hold report beside it |
 | core_clk and eth_clk skew, insertion at SS | 80 ps, 350 ps | core_clk 209.5 ps, 458.1 ps (open); eth_clk 77.3 ps, 285.5 ps (met); core_clk port registers spread 101.1 ps (limit 44.4, open); clock-pin slew 162.0 ps at TT on 15 pins (limit 60, open) | r17, `make signoff` at 1f3b04f; own clock report beside it |
@@ -98,7 +106,7 @@ Icarus Verilog, Python 3 with pytest, and rumur for `make model`.
 | `make ci` | the test command: model tests, sign-off of lock, design, bench, mutants and coverage, the X-check, the flow through detailed placement with its checks, and the early sign-off of the placed database |
 | `make synth` | ORFS synthesis with inferred clock gates |
 | `make place` | floorplan on the L, macros, pins, power grid, scan swap, global placement, scan chains and detailed placement |
-| `make cts`, `make route`, `make eco`, `make final` | clock trees and timing repair; global routing with timing repair on its parasitics, a second global route from scratch with buffers on bare input ports and a second repair, and the one detailed route; extraction of the route in a session of its own, and threshold-voltage swaps on the routed database, which change no wire (faster cells for setup with tight hold paths held out, then slower ones for hold); fill, final database and GDS |
+| `make cts`, `make route`, `make eco`, `make final` | clock trees and timing repair; global routing with timing repair on its parasitics; the core_clk port registers' clock leaves moved into a window around their median and registers moved off trunk nets, a second global route from scratch with buffers on bare input ports, a repair that splits long wires, and a second pass on the router's own routes; the one detailed route; extraction of the route in a session of its own, and threshold-voltage swaps on the routed database, which change no wire (faster cells for setup with tight hold paths held out, slower ones for hold to 2 ps, faster drivers for slew); fill, final database and GDS |
 | `make signoff` | the full sign-off of the final layout, which writes its figures to `runs/signoff.csv` (commit that file with the run's record), and the project's own checks (scan shift, X-check, hold report, clock report, SLVT share, floorplan) |
 | `make scan-shift` | the scan shift simulation through every chain of the placed design |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
