@@ -100,6 +100,21 @@ repair, 5_1b_grt after the second pass):
   ps; all else -35 ps or better. Each is a net that the last repair
   created or changed and saw only on placement estimates.
 
+- The fresh global route laid one apb_clk tree net far round:
+  clkbuf_1_1__f_apb_clk_root_regs drives 96.8 fF (49.4 to 51.2 fF on
+  r18's routes of the same net), and the leaf behind it,
+  clkbuf_leaf_14_apb_clk_root_regs, arrives 341.8 ps after its input at
+  SS. Before repair this read -184.9 ps of hold at SS inside apb_clk
+  (scan paths into the 24 registers behind that leaf) and -277.8 ps on
+  scan_clk paths (r18: +22.5 and -6.0 ps); the hold repair mended them,
+  which may account for much of the rise to 1,933 hold buffers from
+  r18's 718 (not counted path by path). The clock layers M6 and M7
+  overflow (196 and 140 of the 445 units), and the eight clock leaves and
+  two registers moved before the route changed which clock nets the
+  router detours. Clock-layer choices (M5 to M7, or less signal use of
+  M6) are to be judged on a fresh global route of this database before
+  the next detailed route.
+
 Open
 ====
 
