@@ -118,8 +118,10 @@ repair, 5_1b_grt after the second pass):
 Open
 ====
 
-The detailed route, extraction, swaps and final stage of r19 were
-running at the commit that adds this record; their figures and a
+The detailed route (started at 22:25 with seven iterations) had counted
+65,160, 12,923 and 10,656 violations after its first three iterations
+(r16: 66,003, 12,994 and 11,239) when this record was last written, and
+the extraction, swaps and final stage of r19 were still to run; their figures and a
 sign-off of the final layout are still to come. Known before the route:
 scan_out[26] and the two other long-wire paths above will fail setup
 unless the route shortens them; a further pass, or a second pass without
