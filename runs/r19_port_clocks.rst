@@ -118,10 +118,15 @@ repair, 5_1b_grt after the second pass):
 Open
 ====
 
-The detailed route (started at 22:25 with seven iterations) had counted
-65,160, 12,923 and 10,656 violations after its first three iterations
-(r16: 66,003, 12,994 and 11,239) when this record was last written, and
-the extraction, swaps and final stage of r19 were still to run; their figures and a
+The detailed route's seven iterations left 65,160, 12,923, 10,656, 663,
+186, 100 and 26 violations (r16 after its first three: 66,003, 12,994
+and 11,239; r17 ended at 6), in 2 hours 42 minutes at 10 threads with a
+peak of 47.8 GB. The 26 are 12 end-of-line keep-outs, 3 end-of-line
+spacings, 3 cut spacings, 3 metal spacings and 5 shorts, so r19's
+layout will fail the routing check and LVS unless they are mended; more
+route iterations (each of the last four took minutes) are the next
+change. The extraction, swaps and final stage of r19 were still to run
+when this record was last written; their figures and a
 sign-off of the final layout are still to come. Known before the route:
 scan_out[26] and the two other long-wire paths above will fail setup
 unless the route shortens them; a further pass, or a second pass without
