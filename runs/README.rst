@@ -33,7 +33,7 @@ r15    262f4c0        GDS              -748.3 / 172.4   -311,966     -46.5 FF  2
 r16    34d6a34        detailed route   -254.7 / 181.3   -108,159     -27.2 FF  30        539     36,480     166,351
 r17    34d6a34        GDS              -75.1 / 178.8    -2,573       +0.4 FF   422       6       36,145     161,747
 r18    34d6a34        GDS              -75.1 / 178.8    -2,573       +0.4 FF   422       6       36,145     161,747
-r19    34d6a34        detailed route   -129.0 / 171.7   -1,394       +7.1 FF   445       26      36,402     n/a
+r19    34d6a34        GDS              -47.7 / 179.3    -892         +2.2 FF   445       26      36,402     n/a
 =====  =============  ===============  ===============  ===========  ========  ========  ======  =========  =========
 
 Area is standard-cell area, macros excluded (11,324 um2 for the nine SRAMs).
@@ -78,13 +78,13 @@ r18 is r17 with the extraction moved out of the swap stage, so that the
 final database keeps the router's patches; every figure is r17's, and
 its GDS passes DRC (180 windows) and LVS (commit 34d6a34 for synthesis,
 r17's databases up to the detailed route).
-r19's timing is that of its second global route after the repair's
-second pass, and its overflow that of that route (the first route is
+r19's timing is that of its final database on OpenRCX parasitics (on
+its second global route after the repair's second pass it read -129.0
+ps, TNS -1,394 ps, +7.1 ps hold FF), and its overflow that of that route (the first route is
 r18's, 422); its DRC figure is the router's count after its seventh
 iteration, five of them shorts (commit 34d6a34 for synthesis, r18's
 databases up to the first global route, 4936eb2 for the stages after
-it); its swap and final stages were still to run when its record was
-written.
+it); its path to scan_out[26] misses by 169.8 ps.
 
 Records:
 

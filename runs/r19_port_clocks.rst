@@ -115,6 +115,30 @@ repair, 5_1b_grt after the second pass):
   M6) are to be judged on a fresh global route of this database before
   the next detailed route.
 
+Figures of the final database
+=============================
+
+The swap stage on the routed parasitics: core_clk -70.8 ps at SS before
+the swaps, 68 setup swaps, 27 hold swaps (to 2 ps), and 42 drivers
+swapped faster for slew, which left 39 pins over the limit of 68 (r18's
+route: 691 before such swaps). The final stage, flow SDC, OpenRCX
+parasitics:
+
+.. code-block:: text
+
+   6_final                        r18 (SS / FF)       r19 (SS / FF)
+   core_clk setup WNS (ps)        -75.1 / +154.9      -47.7 / +210.4
+   setup TNS (ps)                 -2,573.4            -892.5
+   failing endpoints (SS)         149                 43
+   core_clk hold WNS (ps)         +13.6 / +0.4        +15.1 / +2.2
+   eth_clk setup (ps)             +178.8              +179.3
+   path delay max (ps)            +139.9              -169.8 (scan_out[26])
+   cell area (um2)                36,145              36,402
+
+The 42 core_clk endpoints left are the reorder SRAM ram0's wd_in pins
+from u_reorder/skid_valid[1] (-47.7 to -29.4 ps) and a few others;
+scan_out[26] keeps its long wire.
+
 Open
 ====
 
