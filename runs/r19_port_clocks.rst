@@ -149,8 +149,7 @@ peak of 47.8 GB. The 26 are 12 end-of-line keep-outs, 3 end-of-line
 spacings, 3 cut spacings, 3 metal spacings and 5 shorts, so r19's
 layout will fail the routing check and LVS unless they are mended; more
 route iterations (each of the last four took minutes) are the next
-change. The extraction, swaps and final stage of r19 were still to run
-when this record was last written; their figures and a
+change. No sign-off has run on r19's final layout; their figures and a
 sign-off of the final layout are still to come. Known before the route:
 scan_out[26] and the two other long-wire paths above will fail setup
 unless the route shortens them; a further pass, or a second pass without

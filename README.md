@@ -57,9 +57,11 @@ items in the second global route's repair and the swap stage; on its
 global routes the core_clk port registers spread 27.2 ps at SS (limit
 44.4), setup reads -129.0 ps on core_clk (TNS -1,394 ps, 66 endpoints,
 against r18's -84.6 ps and -3,904 ps) and one scan_out path -208.6 ps.
-Its detailed route left 26 violations, five of them shorts, after seven
-iterations; its swap and final stages and its sign-off had not run at
-this commit (`runs/r19_port_clocks.rst`).
+Its final database reads core_clk -47.7 ps at SS (TNS -892.5 ps on 43
+endpoints; r17 and r18: -75.1 ps, -2,573 ps, 149), +2.2 ps of hold at
+FF and 39 pins over the slew limit in the flow's view, with one
+scan_out path at -169.8 ps; its detailed route left 26 violations, five
+of them shorts. No sign-off has run on it (`runs/r19_port_clocks.rst`).
 
 The block is about three times its planned instance count (161,747
 without fillers, against about 50,000: flop storage of 256-bit beats).
