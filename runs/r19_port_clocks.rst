@@ -149,8 +149,8 @@ peak of 47.8 GB. The 26 are 12 end-of-line keep-outs, 3 end-of-line
 spacings, 3 cut spacings, 3 metal spacings and 5 shorts, so r19's
 layout will fail the routing check and LVS unless they are mended; more
 route iterations (each of the last four took minutes) are the next
-change. No sign-off has run on r19's final layout; their figures and a
-sign-off of the final layout are still to come. Known before the route:
-scan_out[26] and the two other long-wire paths above will fail setup
-unless the route shortens them; a further pass, or a second pass without
-the wire split, is the next change.
+change. No sign-off has run on r19's final layout. Of the three
+long-wire paths of the global routes, scan_out[26] still fails (-169.8
+ps); the other two no longer lead the list. Repair passes without the
+wire split, each on the routes of the one before, are the next change
+for it.
