@@ -612,10 +612,14 @@ The settings (every RW register) are held in the APB domain and sent to the
 core as one bundle through a four-phase handshake after every write, after a
 core reset and after an APB reset. The last value written always follows.
 STATUS bit 1 (settings loaded) is set once the core has taken its first
-bundle after a core reset, about 35 ns after the reset ends, and an APB reset
-leaves it set. The core takes no bundle while apb_rst_n is low, so after a
-reset of both domains the first bundle is taken 35 to 40 ns after the
-later of the two releases. Each unit applies a new value at a boundary:
+bundle after a core reset, and an APB reset leaves it set. After a core
+reset alone this takes at most about 46 ns from the end of the reset,
+whatever its length. It takes 35 to 46 ns when the APB side is idle, and 3
+to 4 ns when a bundle is already waiting, as after a setting written during
+the reset. The core takes no bundle while apb_rst_n is low, so after a
+reset of both domains the first bundle is taken at most about 42 ns after
+the later of the two releases, and sooner when apb_rst_n rises first.
+Each unit applies a new value at a boundary:
 
 ===============  ==========================================================================
 Setting          Applied

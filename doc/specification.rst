@@ -155,7 +155,9 @@ apb_rst_n    apb_pready low, an access is held          at the end of the reset,
 ===========  =========================================  ===================================================
 
 A transfer made between the reset input falling and the ports reaching these
-levels is lost with the rest of that domain's state.
+levels is lost with the rest of that domain's state. The exception is mac_rx
+during a core reset, whose port registers and skid are in the eth domain and
+keep the beats they hold (section 3.2).
 
 3.2 Reset of one domain alone
 -----------------------------
@@ -163,9 +165,12 @@ levels is lost with the rest of that domain's state.
 A core reset alone clears every core register, including the counters, the
 per-tag state, the replay ring pointers and the link state, but not the
 session number (see :doc:`interface`, section 4.5). The core sides of both
-FIFOs are cleared, and the eth sides follow through their synchronizers. A
-frame that the clear cuts on mac_tx ends without eop, and the far end's frame
-store discards it as a bad frame when the next sop arrives. Outstanding reads of the local
+FIFOs are cleared, and the eth sides follow through their synchronizers. The
+mac_rx port registers and skid keep their beats through a core reset, so a
+frame whose first beat they hold is received after the reset, in the INIT
+state. Beats they hold from the middle of a frame are dropped as beats
+outside a frame. A frame that the clear cuts on mac_tx ends without eop, and
+the far end's frame store discards it as a bad frame when the next sop arrives. Outstanding reads of the local
 host are lost, and the host's completion timeout ends them. After the reset
 the core loads every setting from the APB register file through the
 settings handshake, then sends INIT until the far end answers. pcie_rx_ready
@@ -216,8 +221,11 @@ the Gray values it publishes only when its reset has been echoed back from
 the other side, so that a running side never reads a pointer jump as data.
 A settings or snapshot handshake in flight when either end is reset is
 withdrawn and started again once both sides are out of reset. The settings
-reload after a core reset completes about 35 ns after the reset ends, so it
-needs no extra reset length.
+reload after a core reset completes at most about 46 ns after the reset
+ends, so it needs no extra reset length. The reset takes three core_clk
+edges to release. The core's reload request then takes three to four
+apb_clk cycles to be seen on the APB side and answered with a bundle, which
+the core takes on the third core_clk edge after that.
 
 The APB side of the settings handshake, including the bundle it holds, is
 undefined at power-on until the APB reset reaches it, which can be later
