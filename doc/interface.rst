@@ -284,7 +284,10 @@ any, in INIT state         discarded and counted (section 4.5)
 
 Only one NAK is sent for each gap. Once a header with the NAK flag has been
 sent, no new NAK is owed until a frame has been accepted. A bad frame (section
-3.4) owes a NAK under the same rule.
+3.4) owes a NAK under the same rule. It is owed when the frame store discards
+the frame, ahead of good frames stored before it, so the NAK can carry an
+acknowledgement that does not yet count them. An owed NAK is withdrawn when a
+frame is accepted before a header has carried it.
 
 4.3 Acknowledgement
 -------------------
@@ -299,7 +302,8 @@ carried it, a control frame carries it. The acknowledgement sent never goes
 backwards.
 
 While pcie_tx_ready and mac_tx_ready stay high, an accepted frame is
-acknowledged on mac_tx within 300 ns of its last beat on mac_rx. The path
+acknowledged on mac_tx within 300 ns of its last beat on mac_rx, plus the
+excess of ACK_DELAY over its reset value. The path
 takes about 100 ns at most: the skid and the frame store commit (about 8 ns),
 reading up to 32 stored beats (28 ns), ACK_DELAY (21 ns), a frame being sent
 (24 ns) and the transmit FIFO (20 ns).
@@ -353,10 +357,16 @@ A bridge in the UP state that receives INIT answers it:
    the old session of both ends,
 4. it enters the ANSWER state.
 
+Reads still in the non-posted queue, and a read in the splitter that has not
+yet taken a tag, are not outstanding. They are split after the restart under
+the new session.
+
 In the other states INIT is handled as follows:
 
 * In the ANSWER state a further INIT is answered with another INIT_ACK of
-  the same session, with no new session, restart or abort.
+  the same session, with no new session, restart or abort. The periodic
+  INIT_ACK keeps its 1024-cycle period, so it can follow such an answer
+  within a few ns.
 * In the INIT state a bridge answers an INIT only if its own MAC_SRC is
   above the source MAC of the frame and the INIT carries its own session. It
   then stops sending INIT and answers as from the UP state. Otherwise it
@@ -368,11 +378,13 @@ bridge's own session. It then takes the new session, restarts both sequence
 numbers, enters the UP state, and sends a frame without INIT within
 ACK_DELAY, a control frame if no other frame is ready. Any other INIT_ACK in
 the INIT state is a stale repeat and is ignored. In the INIT state every
-other frame is discarded whole and counted. An INIT_ACK of its own session
+other frame is discarded whole, and a sequenced one is counted. An INIT_ACK of its own session
 received in the UP state is answered the same way with a frame without INIT.
 In the ANSWER state the first good frame without INIT or INIT_ACK moves the
 bridge to UP and is then handled normally. An INIT_ACK received in the ANSWER
-state is ignored, and under these rules none arrives there.
+state is ignored, and under these rules none arrives there. Whether a bad
+frame received in the ANSWER state draws a NAK is free. The far end recovers
+it by a later NAK or by its replay timeout.
 
 A core reset of either end while a link start is in progress has no
 specified outcome yet (see :doc:`specification`, section 12.1).
@@ -392,8 +404,9 @@ Every sub-request carries a 10-bit fabric tag. Bits 9:6 hold the current
 session and bits 5:0 the slot, 0 to NUM_TAGS - 1. A fabric completion is
 dropped and counted in CNT_UNKNOWN_TAG when its tag holds another session,
 its slot is not outstanding, its sub-request has already received all its
-data or an error, or its payload would run past the end of its
-sub-request. The session has 4 bits, so a completion delayed across 16 link
+data or an error, its read has been ended by a link restart (also when its
+frame was accepted just before the INIT), or its payload would run past the
+end of its sub-request. The session has 4 bits, so a completion delayed across 16 link
 starts would not be recognised as stale.
 
 ==============================
@@ -527,7 +540,7 @@ EP set, even where its own bytes came from a clean one.
 When a bridge answers INIT, every outstanding original read ends with one
 Completer Abort completion (Cpl, status 100) under the same rule, even when
 part of its data has already been sent, and its tags are freed once every
-completion already accepted for them has been written. The far end has lost
+completion that the reorder unit had taken for them has been written. The far end has lost
 those sub-requests, so no fabric completion will follow,
 and any that does carries the old session.
 
