@@ -479,13 +479,17 @@ header covers only bytes of fabric completions already accepted from released
 frames. Bytes of a later fabric completion go out under a new header.
 
 A completion covers bytes of more than one sub-request only when each
-following sub-request has received all its data before the header leaves.
+following sub-request has received all its data before the completion
+builder plans its header.
 Every completion except the last of a read ends on a 64-byte address boundary
 (the read completion boundary), and none carries more than MAX_PAYLOAD bytes.
 The first completion of a read starts at the read's first enabled byte. A
 completion spans at most two sub-requests, and within that it is never cut
-shorter than these rules require when all its data is present as its header
-leaves.
+shorter than these rules require when all its data is present as the
+completion builder plans its header. A header can be planned well before
+its completion starts on pcie_tx, while pcie_tx is busy or stalled, and it is
+sent unchanged, so a completion can go out shorter than the data present by
+then.
 
 Each fabric completion must end on a 32-byte address boundary or at the end
 of its sub-request, because the reorder buffer writes whole beats. A far host
@@ -503,7 +507,7 @@ TC                   from the latest fabric completion of its first sub-request,
                      own TC for an abort before any completion arrived
 Attr                 RO and NS from the tag table, IDO 0
 EP                   1 if it covers data of a sub-request that had received a poisoned fabric
-                     completion when the header left (section 5.4), 0 for Cpl
+                     completion when the header was planned (section 5.4), 0 for Cpl
 Length               DWs of data carried
 Completer ID         BRIDGE_ID
 Status               000 (SC), or the failing status for an error completion
@@ -534,7 +538,7 @@ status other than SC.
 
 A poisoned fabric completion (EP set) is carried as data. EP is kept for
 each sub-request, so every completion that covers data of a sub-request
-which had received a poisoned fabric completion before the header left has
+which had received a poisoned fabric completion before its header was planned has
 EP set, even where its own bytes came from a clean one.
 
 When a bridge answers INIT, every outstanding original read ends with one
@@ -549,7 +553,8 @@ and any that does carries the old session.
 
 In egress, posted TLPs, completions and other pass-through TLPs keep their
 order among themselves. A sub-request never leaves before a posted TLP that
-was accepted on pcie_rx before its original read. Posted TLPs and completions
+was accepted on pcie_rx before its original read, but it may pass a
+completion. Posted TLPs and completions
 may pass reads that wait in the queue or for a tag.
 
 In ingress, pass-through TLPs (posted, reads and others) keep their order
@@ -597,8 +602,9 @@ Address  Name              Access  Reset         Fields
 0x050    CNT_RX_DISCARDS   RO      0x00000000    frames discarded (bad, malformed, wrong address, duplicate,
                                                  out of order, sequenced during INIT)
 0x054    CNT_UNKNOWN_TAG   RO      0x00000000    completions dropped for their session or slot
-0x058    CNT_RX_ERRORS     RO      0x00000000    pcie_rx TLPs dropped for pcie_rx_error
-0x05C    CNT_READS         RO      0x00000000    original reads accepted
+0x058    CNT_RX_ERRORS     RO      0x00000000    pcie_rx TLPs dropped for pcie_rx_error, counted when the TLP
+                                                 leaves the pcie_rx skid, behind the TLPs ahead of it
+0x05C    CNT_READS         RO      0x00000000    original reads taken from the non-posted queue
 =======  ================  ======  ============  ==============================================================
 
 Every other address is unmapped. A read of an unmapped address returns 0
@@ -683,7 +689,8 @@ requests can meet on one address or resource.
    * - One sub-request returned in several fabric completions
      - Taken in the order of the link, which for one request is address
        order. Each is released under its own header if the first has already
-       started, or merged if all have arrived before the header leaves.
+       started, or merged if all have arrived before the completion builder
+       plans the header.
    * - Sub-requests of one read completed out of order
      - Held in their slots and released in address order.
    * - Completions of different reads
