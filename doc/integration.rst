@@ -155,22 +155,31 @@ two bridges of a path.
 6. Views
 ==============================
 
-The flow reaches detailed placement today. Once it reaches GDS, the
-hand-off target of the Makefile will build these views from a clean checkout
-under ``build/``:
+The flow reaches GDS (runs r15 and r17 to r19). The views for hand-off are
+listed below with what builds each of them today. ``make final`` writes the
+GDS, the final netlist and the parasitics of the kit's one extraction model
+under ``build/pnr/``, and no target builds the other views yet.
 
-=================================  ==================================================================
-View                               Content
-=================================  ==================================================================
-tarragon_peb.gds                   layout, with the kit's cells and macros merged
-tarragon_peb.lef                   abstract, with the L outline (or the square with the notch
-                                   obstructed on every layer), signal pins and power pins on M9
-tarragon_peb_<corner>.lib          Liberty timing model at SS, TT and FF, func mode
-tarragon_peb.v                     final netlist, with scan chains and lockup latches
-tarragon_peb_<corner>.spef         parasitics extracted from the final layout
-tarragon_peb_func.sdc              functional constraints: core_clk, eth_clk, apb_clk, port budgets
-tarragon_peb_shift.sdc             shift constraints: scan_clk through each domain's multiplexer
-=================================  ==================================================================
+==========================  ==============================================  ==========================
+View                        Content                                         Built today
+==========================  ==============================================  ==========================
+tarragon_peb.gds            layout, with the kit's standard cells merged.   ``make final``
+                            The kit has no layout for the SRAM macros, so   (``6_final.gds``)
+                            none is merged for them
+tarragon_peb.lef            abstract, with the L outline (or the square     no target
+                            with the notch obstructed on every layer),
+                            signal pins and power pins on M9
+tarragon_peb_<corner>.lib   Liberty timing model at SS, TT and FF, func     no target
+                            mode
+tarragon_peb.v              final netlist, with scan chains and lockup      ``make final``
+                            latches                                         (``6_final.v``)
+tarragon_peb_<corner>.spef  parasitics extracted from the final layout      one extraction model
+                                                                            only (``6_final.spef``)
+tarragon_peb_func.sdc       functional constraints: core_clk, eth_clk,      no target (source in
+                            apb_clk, port budgets                           ``constraints/``)
+tarragon_peb_shift.sdc      shift constraints: scan_clk through each        no target (source in
+                            domain's multiplexer                            ``constraints/``)
+==========================  ==============================================  ==========================
 
 The SRAM views of the kit are typical only, so figures in these views that
 rest on them are estimates.
@@ -196,14 +205,14 @@ The block's total power is taken from the workload run's activity.
 8. Not yet signed off
 ==============================
 
-The items below are open. Each is also listed in ``signoff/pending``.
+The items below are open. The failing sign-off checks are also listed, with
+their figures and causes, in ``signoff/pending``.
 
-* No figure of a routed run exists yet. Timing, hold, skew, IR drop, DRC and
-  LVS are still to run.
-* The block is 132,225 to 140,855 instances (runs r06 and r07), 2.6 to 2.8
-  times the planned 50,000, and W is 298 um instead of about 243 um. The
-  outline, the pin positions and the LEF follow the netlist until it is
-  frozen.
+* No final layout has passed sign-off. The figures of the latest runs are
+  given in the README's table of targets and results.
+* The block is about three times the planned 50,000 instances, so W is
+  larger than planned (see :doc:`specification`, section 6.1). The outline,
+  the pin positions and the LEF follow the netlist until it is frozen.
 * The hold budget, the SRAM early-clock offset and every macro timing figure
   are estimates on typical-only SRAM views.
 * The chip-level share of the IR budget is not agreed.
@@ -212,5 +221,5 @@ The items below are open. Each is also listed in ``signoff/pending``.
 * A core reset of either bridge while a link start is in progress has no
   specified outcome yet. Neither bridge of a path should be reset again
   until STATUS of both shows the link up after the previous reset.
-* The hand-off target and the names of the views may still change with the
-  Makefile.
+* The LEF, the Liberty views, the per-corner SPEF and the SDC views are not
+  built yet (section 6), and the names of the views may still change.

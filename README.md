@@ -118,7 +118,10 @@ Icarus Verilog, Python 3 with pytest, and rumur for `make model`.
 | `make model` | the Murphi models, and their planted faults (outside CI) |
 | `make test` | model tests and the four-state X-check |
 
-`build/` holds every result and is not committed.
+`build/` holds every result and is not committed. `make final` writes the
+GDS, the final netlist and the SPEF of the kit's one extraction model. No
+target builds the other hand-off views yet: the LEF, the Liberty views, the
+per-corner SPEF and the SDC views (integration notes, section 6).
 
 ## Contents
 
