@@ -279,12 +279,13 @@ seq = expected             accepted: TLPs extracted, expected incremented, an AC
                            CNT_RX_FRAMES
 seq earlier (duplicate)    discarded and counted, an ACK owed again
 seq later (gap)            discarded and counted, a NAK owed
-any, in INIT state         discarded and counted (section 4.5)
+any, in INIT state         discarded, and counted if sequenced (section 4.5)
 =========================  ===========================================================================
 
 Only one NAK is sent for each gap. Once a header with the NAK flag has been
 sent, no new NAK is owed until a frame has been accepted. A bad frame (section
-3.4) owes a NAK under the same rule. It is owed when the frame store discards
+3.4) owes a NAK under the same rule, except in the INIT state, where it owes
+nothing. It is owed when the frame store discards
 the frame, ahead of good frames stored before it, so the NAK can carry an
 acknowledgement that does not yet count them. An owed NAK is withdrawn when a
 frame is accepted before a header has carried it.
@@ -601,7 +602,7 @@ Address  Name              Access  Reset         Fields
 0x04C    CNT_NAKS_SENT     RO      0x00000000    headers sent with the NAK flag
 0x050    CNT_RX_DISCARDS   RO      0x00000000    frames discarded (bad, malformed, wrong address, duplicate,
                                                  out of order, sequenced during INIT)
-0x054    CNT_UNKNOWN_TAG   RO      0x00000000    completions dropped for their session or slot
+0x054    CNT_UNKNOWN_TAG   RO      0x00000000    completions dropped as stale or unknown (section 4.6)
 0x058    CNT_RX_ERRORS     RO      0x00000000    pcie_rx TLPs dropped for pcie_rx_error, counted when the TLP
                                                  leaves the pcie_rx skid, behind the TLPs ahead of it
 0x05C    CNT_READS         RO      0x00000000    original reads taken from the non-posted queue

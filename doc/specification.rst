@@ -662,8 +662,8 @@ write entry or write skid from there.
 
 The budget counts from the cycle in which the last beat is held in the
 reorder unit's write entry (cycle 0) to the cycle in which it is valid on
-pcie_tx. When the completion's header has already left, the beat follows
-this path:
+pcie_tx. When the completion builder has already planned the completion's
+header, the beat follows this path:
 
 =====  ==================================================================  ======
 Cycle  Stage                                                               Cycles
@@ -678,7 +678,7 @@ Cycle  Stage                                                               Cycle
 =====  ==================================================================  ======
 
 That is 6 or 7 cycles. When the last beat belongs to a completion whose
-header has not yet left (a 32-byte completion, or the whole of a short
+header has not yet been planned (a 32-byte completion, or the whole of a short
 sub-request), the builder's planner must first choose and shape it. The
 planner starts from the received count, which is updated two stages before
 the write entry, and its six steps (candidates, pick, tag read, next read,
