@@ -279,12 +279,16 @@ seq = expected             accepted: TLPs extracted, expected incremented, an AC
                            CNT_RX_FRAMES
 seq earlier (duplicate)    discarded and counted, an ACK owed again
 seq later (gap)            discarded and counted, a NAK owed
-any, in INIT state         discarded and counted (section 4.5)
+any, in INIT state         discarded, and counted if sequenced (section 4.5)
 =========================  ===========================================================================
 
 Only one NAK is sent for each gap. Once a header with the NAK flag has been
 sent, no new NAK is owed until a frame has been accepted. A bad frame (section
-3.4) owes a NAK under the same rule.
+3.4) owes a NAK under the same rule, except in the INIT state, where it owes
+nothing. It is owed when the frame store discards
+the frame, ahead of good frames stored before it, so the NAK can carry an
+acknowledgement that does not yet count them. An owed NAK is withdrawn when a
+frame is accepted before a header has carried it.
 
 4.3 Acknowledgement
 -------------------
@@ -299,7 +303,8 @@ carried it, a control frame carries it. The acknowledgement sent never goes
 backwards.
 
 While pcie_tx_ready and mac_tx_ready stay high, an accepted frame is
-acknowledged on mac_tx within 300 ns of its last beat on mac_rx. The path
+acknowledged on mac_tx within 300 ns of its last beat on mac_rx, plus the
+excess of ACK_DELAY over its reset value. The path
 takes about 100 ns at most: the skid and the frame store commit (about 8 ns),
 reading up to 32 stored beats (28 ns), ACK_DELAY (21 ns), a frame being sent
 (24 ns) and the transmit FIFO (20 ns).
@@ -353,10 +358,16 @@ A bridge in the UP state that receives INIT answers it:
    the old session of both ends,
 4. it enters the ANSWER state.
 
+Reads still in the non-posted queue, and a read in the splitter that has not
+yet taken a tag, are not outstanding. They are split after the restart under
+the new session.
+
 In the other states INIT is handled as follows:
 
 * In the ANSWER state a further INIT is answered with another INIT_ACK of
-  the same session, with no new session, restart or abort.
+  the same session, with no new session, restart or abort. The periodic
+  INIT_ACK keeps its 1024-cycle period, so it can follow such an answer
+  within a few ns.
 * In the INIT state a bridge answers an INIT only if its own MAC_SRC is
   above the source MAC of the frame and the INIT carries its own session. It
   then stops sending INIT and answers as from the UP state. Otherwise it
@@ -368,11 +379,13 @@ bridge's own session. It then takes the new session, restarts both sequence
 numbers, enters the UP state, and sends a frame without INIT within
 ACK_DELAY, a control frame if no other frame is ready. Any other INIT_ACK in
 the INIT state is a stale repeat and is ignored. In the INIT state every
-other frame is discarded whole and counted. An INIT_ACK of its own session
+other frame is discarded whole, and a sequenced one is counted. An INIT_ACK of its own session
 received in the UP state is answered the same way with a frame without INIT.
 In the ANSWER state the first good frame without INIT or INIT_ACK moves the
 bridge to UP and is then handled normally. An INIT_ACK received in the ANSWER
-state is ignored, and under these rules none arrives there.
+state is ignored, and under these rules none arrives there. Whether a bad
+frame received in the ANSWER state draws a NAK is free. The far end recovers
+it by a later NAK or by its replay timeout.
 
 A core reset of either end while a link start is in progress has no
 specified outcome yet (see :doc:`specification`, section 12.1).
@@ -392,8 +405,9 @@ Every sub-request carries a 10-bit fabric tag. Bits 9:6 hold the current
 session and bits 5:0 the slot, 0 to NUM_TAGS - 1. A fabric completion is
 dropped and counted in CNT_UNKNOWN_TAG when its tag holds another session,
 its slot is not outstanding, its sub-request has already received all its
-data or an error, or its payload would run past the end of its
-sub-request. The session has 4 bits, so a completion delayed across 16 link
+data or an error, its read has been ended by a link restart (also when its
+frame was accepted just before the INIT), or its payload would run past the
+end of its sub-request. The session has 4 bits, so a completion delayed across 16 link
 starts would not be recognised as stale.
 
 ==============================
@@ -466,13 +480,17 @@ header covers only bytes of fabric completions already accepted from released
 frames. Bytes of a later fabric completion go out under a new header.
 
 A completion covers bytes of more than one sub-request only when each
-following sub-request has received all its data before the header leaves.
+following sub-request has received all its data before the completion
+builder plans its header.
 Every completion except the last of a read ends on a 64-byte address boundary
 (the read completion boundary), and none carries more than MAX_PAYLOAD bytes.
 The first completion of a read starts at the read's first enabled byte. A
 completion spans at most two sub-requests, and within that it is never cut
-shorter than these rules require when all its data is present as its header
-leaves.
+shorter than these rules require when all its data is present as the
+completion builder plans its header. A header can be planned well before
+its completion starts on pcie_tx, while pcie_tx is busy or stalled, and it is
+sent unchanged, so a completion can go out shorter than the data present by
+then.
 
 Each fabric completion must end on a 32-byte address boundary or at the end
 of its sub-request, because the reorder buffer writes whole beats. A far host
@@ -490,7 +508,7 @@ TC                   from the latest fabric completion of its first sub-request,
                      own TC for an abort before any completion arrived
 Attr                 RO and NS from the tag table, IDO 0
 EP                   1 if it covers data of a sub-request that had received a poisoned fabric
-                     completion when the header left (section 5.4), 0 for Cpl
+                     completion when the header was planned (section 5.4), 0 for Cpl
 Length               DWs of data carried
 Completer ID         BRIDGE_ID
 Status               000 (SC), or the failing status for an error completion
@@ -521,13 +539,13 @@ status other than SC.
 
 A poisoned fabric completion (EP set) is carried as data. EP is kept for
 each sub-request, so every completion that covers data of a sub-request
-which had received a poisoned fabric completion before the header left has
+which had received a poisoned fabric completion before its header was planned has
 EP set, even where its own bytes came from a clean one.
 
 When a bridge answers INIT, every outstanding original read ends with one
 Completer Abort completion (Cpl, status 100) under the same rule, even when
 part of its data has already been sent, and its tags are freed once every
-completion already accepted for them has been written. The far end has lost
+completion that the reorder unit had taken for them has been written. The far end has lost
 those sub-requests, so no fabric completion will follow,
 and any that does carries the old session.
 
@@ -536,7 +554,8 @@ and any that does carries the old session.
 
 In egress, posted TLPs, completions and other pass-through TLPs keep their
 order among themselves. A sub-request never leaves before a posted TLP that
-was accepted on pcie_rx before its original read. Posted TLPs and completions
+was accepted on pcie_rx before its original read, but it may pass a
+completion. Posted TLPs and completions
 may pass reads that wait in the queue or for a tag.
 
 In ingress, pass-through TLPs (posted, reads and others) keep their order
@@ -583,9 +602,10 @@ Address  Name              Access  Reset         Fields
 0x04C    CNT_NAKS_SENT     RO      0x00000000    headers sent with the NAK flag
 0x050    CNT_RX_DISCARDS   RO      0x00000000    frames discarded (bad, malformed, wrong address, duplicate,
                                                  out of order, sequenced during INIT)
-0x054    CNT_UNKNOWN_TAG   RO      0x00000000    completions dropped for their session or slot
-0x058    CNT_RX_ERRORS     RO      0x00000000    pcie_rx TLPs dropped for pcie_rx_error
-0x05C    CNT_READS         RO      0x00000000    original reads accepted
+0x054    CNT_UNKNOWN_TAG   RO      0x00000000    completions dropped as stale or unknown (section 4.6)
+0x058    CNT_RX_ERRORS     RO      0x00000000    pcie_rx TLPs dropped for pcie_rx_error, counted when the TLP
+                                                 leaves the pcie_rx skid, behind the TLPs ahead of it
+0x05C    CNT_READS         RO      0x00000000    original reads taken from the non-posted queue
 =======  ================  ======  ============  ==============================================================
 
 Every other address is unmapped. A read of an unmapped address returns 0
@@ -612,10 +632,14 @@ The settings (every RW register) are held in the APB domain and sent to the
 core as one bundle through a four-phase handshake after every write, after a
 core reset and after an APB reset. The last value written always follows.
 STATUS bit 1 (settings loaded) is set once the core has taken its first
-bundle after a core reset, about 35 ns after the reset ends, and an APB reset
-leaves it set. The core takes no bundle while apb_rst_n is low, so after a
-reset of both domains the first bundle is taken 35 to 40 ns after the
-later of the two releases. Each unit applies a new value at a boundary:
+bundle after a core reset, and an APB reset leaves it set. After a core
+reset alone this takes at most about 46 ns from the end of the reset,
+whatever its length. It takes 35 to 46 ns when the APB side is idle, and 3
+to 4 ns when a bundle is already waiting, as after a setting written during
+the reset. The core takes no bundle while apb_rst_n is low, so after a
+reset of both domains the first bundle is taken at most about 42 ns after
+the later of the two releases, and sooner when apb_rst_n rises first.
+Each unit applies a new value at a boundary:
 
 ===============  ==========================================================================
 Setting          Applied
@@ -666,7 +690,8 @@ requests can meet on one address or resource.
    * - One sub-request returned in several fabric completions
      - Taken in the order of the link, which for one request is address
        order. Each is released under its own header if the first has already
-       started, or merged if all have arrived before the header leaves.
+       started, or merged if all have arrived before the completion builder
+       plans the header.
    * - Sub-requests of one read completed out of order
      - Held in their slots and released in address order.
    * - Completions of different reads
