@@ -21,6 +21,12 @@ proc say {text} {
   lappend lines $text
 }
 
+# One line per result, keyed as the open items in signoff/pending are
+proc result {key ok text} {
+  say "result clock_skew/$key [expr {$ok ? "pass" : "fail"}] $text"
+  if {!$ok} { fail "clock_skew/$key: $text" }
+}
+
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   if {$default eq ""} { error "$name is not set" }
@@ -146,11 +152,12 @@ if {[catch {
     if {$fall < $late} { error "[get_full_name $pin] sees $clock inverted, which this report does not handle" }
     dict lappend arrivals $clock [list [expr {($late + $early) / 2.0}] $late [get_full_name $pin]]
   }
-  if {$shared} { fail "$shared sinks see more than one clock, so their arrivals cannot be split" }
-  if {$unclocked} { fail "$unclocked sinks see no clock in mode $mode" }
   say [format "sinks %d (registers and SRAM clock pins), %d without a clock, %d clock gates left out" \
     [llength $sinks] $unclocked [llength $gate_pins]]
   say ""
+  set sink_faults {}
+  if {$shared} { lappend sink_faults "$shared sinks see more than one clock, so their arrivals cannot be split" }
+  if {$unclocked} { lappend sink_faults "$unclocked sinks see no clock" }
 
   # ----------------------------------------------------------------------------
   # Insertion and skew
@@ -158,9 +165,10 @@ if {[catch {
   say "section insertion"
   say [format "%-9s %-6s %-6s %7s %7s %7s %7s %7s %7s  %s" clock mode corner sinks min mean max skew late latest_sink]
   set expected [expr {$mode eq "func" ? {core_clk eth_clk apb_clk} : {scan_clk}}]
+  set limited {}
   foreach clock $expected {
     if {![dict exists $arrivals $clock]} {
-      fail "$clock reaches no sink in mode $mode"
+      lappend sink_faults "$clock reaches no sink"
       continue
     }
     set mids {}
@@ -180,10 +188,16 @@ if {[catch {
     say [format "%-9s %-6s %-6s %7d %7.1f %7.1f %7.1f %7.1f %7.1f  %s" \
       $clock $mode $corner [llength $mids] $low $mean $high $skew $late_max $latest_pin]
     if {$clock in $limited_clocks && $corner eq $limited_corner} {
-      if {$skew > $skew_limit} { fail [format "%s skew %.1f ps over %s ps at %s" $clock $skew $skew_limit $corner] }
-      if {$high > $insertion_limit} { fail [format "%s insertion %.1f ps over %s ps at %s" $clock $high $insertion_limit $corner] }
+      lappend limited [list $clock/$mode/$corner/skew [expr {$skew <= $skew_limit}] \
+        [format "skew %.1f ps (at most %s)" $skew $skew_limit]]
+      lappend limited [list $clock/$mode/$corner/insertion [expr {$high <= $insertion_limit}] \
+        [format "insertion %.1f ps (at most %s), latest %s" $high $insertion_limit $latest_pin]]
     }
   }
+  say ""
+  foreach entry $limited { result {*}$entry }
+  result $mode/$corner/sinks [expr {![llength $sink_faults]}] \
+    [expr {[llength $sink_faults] ? [join $sink_faults "; "] : "every sink sees one clock"}]
   say ""
 
   # SRAM clock pins
@@ -199,9 +213,9 @@ if {[catch {
       }
     }
   }
-  if {$sram_pins != [dict size $macro_names]} {
-    fail "[dict size $macro_names] SRAMs, but $sram_pins SRAM clock pins found among the sinks"
-  }
+  say ""
+  result $mode/$corner/sram [expr {$sram_pins == [dict size $macro_names]}] \
+    "$sram_pins SRAM clock pins among the sinks, [dict size $macro_names] SRAMs"
   say ""
 
   # ----------------------------------------------------------------------------

@@ -20,6 +20,12 @@ proc say {text} {
   lappend lines $text
 }
 
+# One line per result, keyed as the open items in signoff/pending are
+proc result {key ok text} {
+  say "result hold_report/$key [expr {$ok ? "pass" : "fail"}] $text"
+  if {!$ok} { fail "hold_report/$key: $text" }
+}
+
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   if {$default eq ""} { error "$name is not set" }
@@ -273,8 +279,10 @@ if {[catch {
   say "runtime [expr {[clock seconds] - $started}] s"
   say ""
 
-  if {$share > $area_limit} { fail [format "hold buffers take %.3f%% of the standard-cell area, over %s%%" $share $area_limit] }
-  if {$worst < 0} { fail [format "hold slack %.1f ps in mode %s at %s" $worst $mode $corner] }
+  result buffer_share [expr {$share <= $area_limit}] \
+    [format "hold buffers take %.3f%% of the standard-cell area (at most %s%%)" $share $area_limit]
+  result $mode/$corner [expr {$worst >= 0}] [format "worst hold slack %.1f ps at %s" $worst $worst_end]
+  say ""
 
   say "section buffers"
   say [format "%-24s %-22s %8s %-9s %8s" buffer master area_um2 class slack]

@@ -5,7 +5,8 @@
 
 OpenSTA mixes the delays of several loaded corners, so every mode and corner
 gets an openroad session of its own. Exits 1 when any session misses, fails
-to run, or leaves a report without its sections and verdict."""
+to run, or leaves a report without its sections and verdict. A session that
+cannot be judged gives an error result, which no open item covers."""
 
 import argparse
 import os
@@ -15,6 +16,7 @@ import time
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPTS = {"hold": "scripts/hold_report.tcl", "clock": "scripts/clock_report.tcl"}
+KEYS = {"hold": "hold_report", "clock": "clock_skew"}
 SECTIONS = {"hold": ["section area", "section slack", "section buffers"],
             "clock": ["section insertion", "section sram", "section slew"]}
 LIMIT_SETTINGS = {"hold": {"area_pct": "CHECK_AREA_PCT"},
@@ -42,26 +44,32 @@ def run_session(check, args, mode, corner, threads):
     return name, report, subprocess.Popen(command, cwd=PROJECT, env=env, stdout=channel, stderr=subprocess.STDOUT), channel
 
 
-def judge(check, name, report, code, seconds):
+def judge(check, name, report, code, seconds, mode, corner):
     """The session's summary lines and whether it passed."""
-    problems = []
+    error = f"result {KEYS[check]}/{mode}/{corner}/run error {name}:"
     try:
         lines = open(report).read().splitlines()
     except OSError:
-        return [f"{name}: no report written (exit {code})"], False
-    for section in SECTIONS[check]:
-        if section not in lines:
-            problems.append(f"{name}: report has no '{section}'")
+        return [f"{error} no report written (exit {code})"], False
+    problems = [f"{error} report has no '{section}'" for section in SECTIONS[check] if section not in lines]
     verdict = lines[-1] if lines else ""
-    if verdict not in ("verdict: PASS",) and not verdict.startswith("verdict: FAIL"):
-        problems.append(f"{name}: report ends without a verdict")
-    passed = not problems and code == 0 and verdict == "verdict: PASS"
-    if verdict == "verdict: PASS" and code != 0:
-        problems.append(f"{name}: openroad exited {code} after a pass")
+    if verdict != "verdict: PASS" and not verdict.startswith("verdict: FAIL"):
+        problems.append(f"{error} report ends without a verdict")
+    if code not in (0, 1) or verdict == "verdict: PASS" and code != 0:
+        problems.append(f"{error} openroad exited {code}")
+
+    # Every failure must stand under its own key; any other is an error.
+    results = [line for line in lines if line.startswith("result ")]
+    failed = [line.split()[1] for line in results if line.split()[2:3] != ["pass"]]
+    for line in lines:
+        if line.startswith("fail  ") and line[6:].split(":")[0] not in failed:
+            problems.append(f"{error} {line[6:]}")
+    if not results:
+        problems.append(f"{error} report holds no result")
+    passed = not problems and not failed and code == 0 and verdict == "verdict: PASS"
 
     cut = lines.index("section buffers") if "section buffers" in lines else len(lines)
-    summary = [line for line in lines[:cut] if line.strip() and not line.startswith(("section ", "verdict:"))]
-    summary += [line for line in lines[cut:] if line.startswith("fail  ")]
+    summary = [line for line in lines[:cut] if line.strip() and not line.startswith(("section ", "verdict:", "fail  "))]
     summary.append(f"{name}: {'PASS' if passed else 'FAIL'} in {seconds:.0f} s")
     return summary + problems, passed
 
@@ -85,6 +93,9 @@ def main():
         if "=" not in item or key not in LIMIT_SETTINGS[args.check]:
             parser.error(f"unknown limit {item} for {args.check}")
     os.makedirs(args.out, exist_ok=True)
+    summary_path = os.path.join(args.out, args.check + ".txt")
+    if os.path.exists(summary_path):
+        os.remove(summary_path)
     jobs = max(1, min(args.jobs, THREAD_BUDGET))
     threads = max(1, THREAD_BUDGET // jobs)
 
@@ -95,10 +106,10 @@ def main():
     while pending or running:
         while pending and len(running) < jobs:
             mode, corner = pending.pop(0)
-            running.append((run_session(args.check, args, mode, corner, threads), time.time()))
+            running.append((run_session(args.check, args, mode, corner, threads), time.time(), mode, corner))
         time.sleep(2)
         for entry in list(running):
-            (name, report, process, channel), started = entry
+            (name, report, process, channel), started, mode, corner = entry
             seconds = time.time() - started
             code = process.poll()
             if code is None and seconds > args.timeout:
@@ -110,7 +121,7 @@ def main():
                 continue
             channel.close()
             running.remove(entry)
-            results[name] = judge(args.check, name, report, code, seconds)
+            results[name] = judge(args.check, name, report, code, seconds, mode, corner)
 
     # Summary
     lines = []
@@ -122,10 +133,11 @@ def main():
             passed = passed and ok
     lines.append(f"{args.check} report: {'PASS' if passed else 'FAIL'}")
     text = "\n".join(lines)
-    with open(os.path.join(args.out, args.check + ".txt"), "w") as channel:
+    with open(summary_path, "w") as channel:
         channel.write(text + "\n")
     print(text)
     sys.exit(0 if passed else 1)
 
 
-main()
+if __name__ == "__main__":
+    main()
