@@ -71,7 +71,13 @@ Earlier runs and what each decided are in `runs/`.
 ## Targets and results
 
 Each figure names the run that gave it (see `runs/`). "Open" items are listed
-with their figures in `signoff/pending`.
+with their figures in `signoff/pending`, one row for each failing item
+(`tarragon_peb:CHECK:ITEM` for sign-off, `hold_report/MODE/CORNER`,
+`hold_report/buffer_share` and `clock_skew/CLOCK/MODE/CORNER/skew` or
+`/insertion` for the own reports). `make signoff` and `make ci` count a step
+as open only when every failure it shows stands under its own row, SIGNOFF
+OPEN included, and as failed when a failure has no row or a row has nothing
+failing under it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -130,7 +136,7 @@ Icarus Verilog, Python 3 with pytest, and rumur for `make model`.
 | `tests/` | model tests and the X-check |
 | `constraints/` | SDC for the modes func and shift, and for the flow |
 | `flow/` | synthesis settings and one Tcl script per stage |
-| `scripts/` | floorplan and scan check, hold, clock and SLVT reports, scan shift simulation, GDS writer, CI and sign-off drivers, placement picture |
+| `scripts/` | floorplan and scan check, hold, clock and SLVT reports, scan shift simulation, GDS writer, CI and sign-off drivers with their open-item judge, placement picture |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
 | `runs/` | run table and records |
