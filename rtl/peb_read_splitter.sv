@@ -63,8 +63,8 @@ module peb_read_splitter #(
   logic [3:0]   original_first_be;
   logic [3:0]   original_last_be;
   logic [2:0]   original_tc;
-  logic [2:0]   original_flags;
-  logic [5:0]   original_attributes;
+  logic [1:0]   original_flags;
+  logic [4:0]   original_attributes;
   logic [1:0]   original_hint;
   logic [27:0]  original_table_entry;
   logic [7:0]   original_stamp;
@@ -244,11 +244,13 @@ module peb_read_splitter #(
   assign sub_four_dw    = sub_address_dw[61:30] != 32'd0;
   assign sub_tag        = {link_session, allocated_slot};
 
+  // TD and LN stay clear, because no digest follows a sub-request and the
+  // bridge is not an LN requester.
   always_comb begin
     sub_header          = 128'd0;
     sub_header[7:0]     = {2'b00, sub_four_dw, 5'b00000};
-    sub_header[15:8]    = {sub_tag[9], original_tc, sub_tag[8], original_flags};
-    sub_header[23:16]   = {original_attributes, 2'b00};
+    sub_header[15:8]    = {sub_tag[9], original_tc, sub_tag[8], original_flags[1], 1'b0, original_flags[0]};
+    sub_header[23:16]   = {1'b0, original_attributes, 2'b00};
     sub_header[31:24]   = {1'b0, sub_length};
     sub_header[39:32]   = cfg_bridge_id[15:8];
     sub_header[47:40]   = cfg_bridge_id[7:0];
@@ -299,8 +301,8 @@ module peb_read_splitter #(
       original_first_be    <= np_first_be;
       original_last_be     <= np_last_be;
       original_tc          <= np_header[14:12];
-      original_flags       <= np_header[10:8];
-      original_attributes  <= np_header[23:18];
+      original_flags       <= {np_header[10], np_header[8]};
+      original_attributes  <= np_header[22:18];
       original_hint        <= np_four_dw ? np_header[121:120] : np_header[89:88];
       original_table_entry <= {np_header[39:32], np_header[47:40], np_header[15], np_header[11], np_header[55:48], np_header[21:20]};
       original_stamp  <= np_stamp;
