@@ -34,16 +34,19 @@ module peb_frame_builder (
   // ==========================================================================
   // Input skids
   // ==========================================================================
-  // The TLP length in DWs is decoded on the way into the skid, so that the
-  // frame-fit compare starts from a flop. It saturates at 255 DWs, which is
-  // above the largest body (136 DWs), so an oversized TLP still never fits.
+  // The TLP length in DWs, digest included, is decoded on the way into the
+  // skid, so that the frame-fit compare starts from a flop. It saturates at
+  // 255 DWs, which is above the largest body (136 DWs), so an oversized TLP
+  // still never fits.
   logic [1:0]   pt_fmt;
+  logic         pt_digest;
   logic [9:0]   pt_length;
   logic [10:0]  pt_payload_dw;
   logic [10:0]  pt_full_dw;
   logic [7:0]   pt_tlp_dw;
 
   assign pt_fmt    = pt_data[6:5];
+  assign pt_digest = pt_data[23];
   assign pt_length = {pt_data[17:16], pt_data[31:24]};
 
   always_comb begin
@@ -51,7 +54,7 @@ module peb_frame_builder (
     if (pt_fmt[1]) begin
       pt_payload_dw = (pt_length == 10'd0) ? 11'd1024 : {1'b0, pt_length};
     end
-    pt_full_dw = pt_payload_dw + (pt_fmt[0] ? 11'd4 : 11'd3);
+    pt_full_dw = pt_payload_dw + (pt_fmt[0] ? 11'd4 : 11'd3) + {10'd0, pt_digest};
     pt_tlp_dw  = (pt_full_dw[10:8] != 3'd0) ? 8'hFF : pt_full_dw[7:0];
   end
 
