@@ -214,8 +214,8 @@ never kept for replay. Every other frame is a sequenced frame.
 
 TLPs follow from byte 0 of beat 1 and are packed DW-dense, so a TLP may start
 at any DW of a beat. A TLP never spans two frames. The receiver finds each
-TLP's length from its own header (Fmt and Length), and the frame ends at the
-MAC's end of frame. The header carries no frame length. A frame is closed
+TLP's length from its own header (Fmt, Length and TD), and the frame ends at
+the MAC's end of frame. The header carries no frame length. A frame is closed
 before a TLP that would take it past MAX_FRAME_BEATS beats, header included.
 A TLP that alone needs more beats than that is sent alone in a frame of up to
 18 beats.
@@ -416,9 +416,11 @@ Completion (Cpl, CplD)                    000/010, 01010            egress: pass
 Any other TLP                             any                       passed through unchanged, ordered as posted
 ========================================  ========================  =============================================
 
-TLPs with TD set pass unchanged and their digest is not checked. TLP prefixes
-and TLPs longer than 528 bytes (512 bytes of payload behind a 4DW header) are
-not supported, and the controller must not present them.
+TLPs with TD set pass unchanged and their digest is not checked. The digest
+of a fabric completion is dropped in the reorder buffer, because the bridge
+builds its own completions, with TD 0. TLP prefixes and TLPs longer than 528
+bytes (512 bytes of payload behind a 4DW header) are not supported, and the
+controller must not present them.
 
 5.2 Read splitting
 ------------------

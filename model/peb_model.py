@@ -98,11 +98,11 @@ class Read:
         return first_byte_address(self.address, self.first_be)
 
 
-def encode_dw0(fmt, tlp_type, length_dw, tc=0, attr=0, tag=0, ep=0):
+def encode_dw0(fmt, tlp_type, length_dw, tc=0, attr=0, tag=0, ep=0, td=0):
     length = length_dw & 0x3FF
     byte0 = fmt << 5 | tlp_type
     byte1 = (tag >> 9 & 1) << 7 | tc << 4 | (tag >> 8 & 1) << 3
-    byte2 = ep << 6 | (attr & 3) << 4 | length >> 8
+    byte2 = td << 7 | ep << 6 | (attr & 3) << 4 | length >> 8
     byte3 = length & 0xFF
     return byte0 | byte1 << 8 | byte2 << 16 | byte3 << 24
 
@@ -125,7 +125,7 @@ def tlp_length_dw(dw0):
     fields = decode_dw0(dw0)
     header = 4 if fields["fmt"] & 1 else 3
     data = fields["length_dw"] if fields["fmt"] & 2 else 0
-    return header + data
+    return header + data + fields["td"]
 
 
 def encode_read(read, four_dw=None):
@@ -192,7 +192,7 @@ def decode_completion(tlp):
                       lower_address=dw2[3] & 0x7F,
                       length_dw=fields["length_dw"] if has_data else 0,
                       tc=fields["tc"], attr=fields["attr"], ep=fields["ep"],
-                      data=list(tlp[3:]) if has_data else [])
+                      data=list(tlp[3:3 + fields["length_dw"]]) if has_data else [])
 
 
 # ----------------------------------------------------------------------------

@@ -415,6 +415,7 @@ module peb_completion_reorder #(
   logic [255:0] held_rotated;
   logic [5:0]   held_slot;
   logic [3:0]   emitted;
+  logic         emit_room;
   logic [2:0]   out_beat;
   logic [2:0]   threshold;
   logic         s3_emit;
@@ -455,7 +456,10 @@ module peb_completion_reorder #(
     end
   end
 
-  assign s3_emit        = s3_valid && !s3_drop && (s3_prefix || !s3_sop);
+  // Once every output beat of a completion is written, a further input beat
+  // holds only its digest and is not written, because it would land in a
+  // later beat of the slot, or wrap to its first beat.
+  assign s3_emit        = s3_valid && !s3_drop && (s3_sop ? s3_prefix : emit_room);
   assign s3_tail_needed = s3_valid && !s3_drop && s3_eop && ((s3_sop ? 4'd0 : emitted) + {3'd0, s3_emit} < s3_outputs);
 
   logic tail_next;
@@ -482,11 +486,13 @@ module peb_completion_reorder #(
       held_rotated <= s3_rotated;
       held_slot    <= s3_slot;
       if (s3_sop) begin
-        emitted  <= {3'd0, s3_emit};
-        out_beat <= s3_beat + {2'd0, s3_emit};
+        emitted   <= {3'd0, s3_emit};
+        emit_room <= {3'd0, s3_emit} < s3_outputs;
+        out_beat  <= s3_beat + {2'd0, s3_emit};
       end else begin
-        emitted  <= emitted + {3'd0, s3_emit};
-        out_beat <= out_beat + {2'd0, s3_emit};
+        emitted   <= emitted + {3'd0, s3_emit};
+        emit_room <= emitted + {3'd0, s3_emit} < s3_outputs;
+        out_beat  <= out_beat + {2'd0, s3_emit};
       end
     end
   end

@@ -139,7 +139,9 @@ module peb_frame_receiver (
 
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane_decode
       logic [7:0]  lane_byte;
+      logic        lane_digest;
       logic [9:0]  lane_length;
+      logic [2:0]  lane_overhead;
       logic [10:0] lane_payload;
       logic [10:0] lane_tlp_dw;
       logic        lane_short;
@@ -150,15 +152,19 @@ module peb_frame_receiver (
       logic [3:0]  lane_cut_dw;
 
       assign lane_byte   = land_data[slot][32*lane +: 8];
+      assign lane_digest = land_data[slot][32*lane+23];
       assign lane_length = {land_data[slot][32*lane+16 +: 2], land_data[slot][32*lane+24 +: 8]};
 
+      // header and digest DWs, 3 to 5
+      assign lane_overhead = (lane_byte[5] ? 3'd4 : 3'd3) + {2'd0, lane_digest};
+
       assign lane_payload = ~lane_byte[6] ? 11'd0 : (lane_length == 10'd0) ? 11'd1024 : {1'b0, lane_length};
-      assign lane_tlp_dw  = lane_payload + (lane_byte[5] ? 11'd4 : 11'd3);
+      assign lane_tlp_dw  = lane_payload + {8'd0, lane_overhead};
 
       // The short tests work on Length directly to stay off the adder.
-      assign lane_short          = ~lane_byte[6] | ((lane_length != 10'd0) & (lane_length <= (lane_byte[5] ? 10'd4 : 10'd5)));
-      assign lane_long_after_cut = lane_byte[6] & ((lane_length == 10'd0) | (lane_length > (lane_byte[5] ? 10'd12 : 10'd13)));
-      assign lane_cut_length     = lane_short ? (lane_length[3:0] & {4{lane_byte[6]}}) + (lane_byte[5] ? 4'd4 : 4'd3) : 4'd8;
+      assign lane_short          = ~lane_byte[6] | ((lane_length != 10'd0) & (lane_length <= 10'd8 - {7'd0, lane_overhead}));
+      assign lane_long_after_cut = lane_byte[6] & ((lane_length == 10'd0) | (lane_length > 10'd16 - {7'd0, lane_overhead}));
+      assign lane_cut_length     = lane_short ? (lane_length[3:0] & {4{lane_byte[6]}}) + {1'b0, lane_overhead} : 4'd8;
       assign lane_end            = 5'(lane) + {1'b0, lane_cut_length};
       assign lane_truncate       = slot_eop & (lane_end >= {1'b0, push_dw});
       assign lane_cut_dw         = lane_truncate ? push_dw - 4'(lane) : lane_cut_length;

@@ -113,6 +113,32 @@ def test_receiver_ignores_everything_after_a_pad_dw():
     assert tlps == [write]
 
 
+def test_tlp_length_counts_the_digest():
+    assert m.tlp_length_dw(m.encode_dw0(m.FMT_3DW_DATA, m.TYPE_MEM, 4, td=1)) == 8
+    assert m.tlp_length_dw(m.encode_dw0(m.FMT_4DW_NODATA, m.TYPE_MEM, 16, td=1)) == 5
+    assert m.tlp_length_dw(m.encode_dw0(m.FMT_4DW_DATA, m.TYPE_MEM, 0, td=1)) == 1029
+
+
+def test_receiver_keeps_the_digest_with_its_tlp():
+    header = m.build_header(1, 2, 0x88B5, 0, 0, 0, 0)
+    first = [m.encode_dw0(m.FMT_3DW_DATA, m.TYPE_MEM, 4, td=1), 0x000000FF, 0x00100000,
+             0x5A5A5A5A, 0x5A5A5A5A, 0x5A5A5A5A, 0x5A5A5A5A, 0x1234ABCD]
+    second = [m.encode_dw0(m.FMT_3DW_DATA, m.TYPE_MEM, 4), 0x000000FF, 0x00200000,
+              0x11111111, 0x22222222, 0x33333333, 0x44444444]
+    _, tlps = m.parse_frame(m.build_frame(header, [first, second]))
+    assert tlps == [first, second]
+
+
+def test_completion_digest_is_not_data():
+    cpl = m.Completion(completer_id=0x100, status=m.STATUS_SC, byte_count=8,
+                       requester_id=0xA00, tag=0x041, lower_address=0x10, length_dw=2,
+                       data=[0x01020304, 0x05060708])
+    tlp = m.encode_completion(cpl)
+    tlp[0] |= 1 << 23
+    assert m.decode_completion(tlp + [0xC0FFEE00]).data == cpl.data
+    assert m.tlp_length_dw(tlp[0]) == 6
+
+
 def test_control_frame_is_two_beats():
     header = m.build_header(1, 2, 0x88B5, m.FLAG_CTRL, 0, 0, 9)
     beats = m.frame_beats(m.build_frame(header, []))
