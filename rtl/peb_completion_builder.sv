@@ -657,7 +657,9 @@ module peb_completion_builder #(
 
   // Posted ordering: wait until every posted TLP ahead of the completion has left.
   // The comparison is registered; tx_posted_sent only moves forward, so a
-  // stale result can only hold a completion one cycle longer.
+  // stale result can only hold a completion one cycle longer. The reorder
+  // unit drops a stamp once the count has reached it, so a valid stamp is
+  // never far enough behind the count for the compare to wrap.
   logic posted_behind_tag;
   logic posted_behind_next;
   logic commit_first;

@@ -18,6 +18,7 @@ module peb_completion_reorder #(
   input  logic [2:0]              cpl_empty,
   // verilator lint_on UNUSEDSIGNAL
   input  logic [7:0]              cpl_stamp,
+  input  logic [7:0]              tx_posted_sent,
 
   input  logic [3:0]              link_session,
   input  logic                    link_restart,
@@ -786,6 +787,22 @@ module peb_completion_reorder #(
 
   assign s2_update = pipe_advance && s2_accept;
 
+  // Posted stamp ageing
+  // A stamp is dropped once the count of posted TLPs sent has reached it.
+  // A valid stamp then leads the count by at most the posted TLPs between
+  // the receiver and pcie_tx, so the builder's 8-bit compare never wraps,
+  // however many posted TLPs pass a waiting completion.
+  logic [NUM_TAGS-1:0] stamp_met;
+
+  always_comb begin
+    for (int i = 0; i < NUM_TAGS; i++) begin
+      logic [7:0] stamp_distance;
+
+      stamp_distance = tx_posted_sent - stamp[i];
+      stamp_met[i]   = !stamp_distance[7];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int i = 0; i < NUM_TAGS; i++) begin
@@ -804,6 +821,9 @@ module peb_completion_reorder #(
       for (int i = 0; i < NUM_TAGS; i++) begin
         if (link_restart && outstanding[i]) begin
           aborted[i] <= 1'b1;
+        end
+        if (stamp_valid[i] && stamp_met[i]) begin
+          stamp_valid[i] <= 1'b0;
         end
         if ((free_valid && (free_slot == 6'(i))) || (free_head_valid && (free_head_slot == 6'(i)))) begin
           outstanding[i] <= 1'b0;

@@ -663,6 +663,7 @@ module tarragon_peb #(
   logic [5:0]             rd_slot;
   logic [2:0]             rd_beat;
   logic [255:0]           rd_data;
+  logic [7:0]             tx_posted_sent;
 
   peb_completion_reorder #(
     .NUM_TAGS (NUM_TAGS)
@@ -677,6 +678,7 @@ module tarragon_peb #(
     .cpl_eop           (cpl_eop),
     .cpl_empty         (cpl_empty),
     .cpl_stamp         (cpl_stamp),
+    .tx_posted_sent    (tx_posted_sent),
     .link_session      (session),
     .link_restart      (link_restart),
     .init_valid        (init_valid),
@@ -728,7 +730,6 @@ module tarragon_peb #(
   logic         cb_sop;
   logic         cb_eop;
   logic [2:0]   cb_empty;
-  logic [7:0]   tx_posted_sent;
 
   peb_completion_builder #(
     .NUM_TAGS (NUM_TAGS)
