@@ -18,6 +18,7 @@ module peb_completion_reorder #(
   input  logic [2:0]              cpl_empty,
   // verilator lint_on UNUSEDSIGNAL
   input  logic [7:0]              cpl_stamp,
+  input  logic [7:0]              tx_posted_sent,
 
   input  logic [3:0]              link_session,
   input  logic                    link_restart,
@@ -415,6 +416,7 @@ module peb_completion_reorder #(
   logic [255:0] held_rotated;
   logic [5:0]   held_slot;
   logic [3:0]   emitted;
+  logic         emit_room;
   logic [2:0]   out_beat;
   logic [2:0]   threshold;
   logic         s3_emit;
@@ -455,7 +457,10 @@ module peb_completion_reorder #(
     end
   end
 
-  assign s3_emit        = s3_valid && !s3_drop && (s3_prefix || !s3_sop);
+  // Once every output beat of a completion is written, a further input beat
+  // holds only its digest and is not written, because it would land in a
+  // later beat of the slot, or wrap to its first beat.
+  assign s3_emit        = s3_valid && !s3_drop && (s3_sop ? s3_prefix : emit_room);
   assign s3_tail_needed = s3_valid && !s3_drop && s3_eop && ((s3_sop ? 4'd0 : emitted) + {3'd0, s3_emit} < s3_outputs);
 
   logic tail_next;
@@ -482,11 +487,13 @@ module peb_completion_reorder #(
       held_rotated <= s3_rotated;
       held_slot    <= s3_slot;
       if (s3_sop) begin
-        emitted  <= {3'd0, s3_emit};
-        out_beat <= s3_beat + {2'd0, s3_emit};
+        emitted   <= {3'd0, s3_emit};
+        emit_room <= {3'd0, s3_emit} < s3_outputs;
+        out_beat  <= s3_beat + {2'd0, s3_emit};
       end else begin
-        emitted  <= emitted + {3'd0, s3_emit};
-        out_beat <= out_beat + {2'd0, s3_emit};
+        emitted   <= emitted + {3'd0, s3_emit};
+        emit_room <= emitted + {3'd0, s3_emit} < s3_outputs;
+        out_beat  <= out_beat + {2'd0, s3_emit};
       end
     end
   end
@@ -780,6 +787,22 @@ module peb_completion_reorder #(
 
   assign s2_update = pipe_advance && s2_accept;
 
+  // Posted stamp ageing
+  // A stamp is dropped once the count of posted TLPs sent has reached it.
+  // A valid stamp then leads the count by at most the posted TLPs between
+  // the receiver and pcie_tx, so the builder's 8-bit compare never wraps,
+  // however many posted TLPs pass a waiting completion.
+  logic [NUM_TAGS-1:0] stamp_met;
+
+  always_comb begin
+    for (int i = 0; i < NUM_TAGS; i++) begin
+      logic [7:0] stamp_distance;
+
+      stamp_distance = tx_posted_sent - stamp[i];
+      stamp_met[i]   = !stamp_distance[7];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int i = 0; i < NUM_TAGS; i++) begin
@@ -798,6 +821,9 @@ module peb_completion_reorder #(
       for (int i = 0; i < NUM_TAGS; i++) begin
         if (link_restart && outstanding[i]) begin
           aborted[i] <= 1'b1;
+        end
+        if (stamp_valid[i] && stamp_met[i]) begin
+          stamp_valid[i] <= 1'b0;
         end
         if ((free_valid && (free_slot == 6'(i))) || (free_head_valid && (free_head_slot == 6'(i)))) begin
           outstanding[i] <= 1'b0;
