@@ -318,7 +318,9 @@ module peb_frame_receiver (
 
   // The sent pulses arrive a cycle after the header was built. A header
   // settles the owed ACK or NAK only if its ack is still the expected seq,
-  // because a frame accepted in between owes a new ACK.
+  // because a frame accepted in between owes a new ACK. Every header
+  // restarts the timer all the same, since such a frame made its ACK owed
+  // no earlier than the pulse.
   logic header_current;
 
   assign header_current = hdr_sent & (hdr_ack == expected_seq);
@@ -333,7 +335,7 @@ module peb_frame_receiver (
   logic       timer_due;
 
   assign timer_threshold = ack_delay - 8'd1;
-  assign timer_due       = owed & ~header_current & (owed_timer >= timer_threshold);
+  assign timer_due       = owed & ~hdr_sent & (owed_timer >= timer_threshold);
 
   always_comb begin
     ack_pending_next = ack_pending;
@@ -370,7 +372,7 @@ module peb_frame_receiver (
       nak_gap_sent <= 1'b0;
       owed_timer   <= 8'd0;
     end else begin
-      if (~owed | header_current) begin
+      if (~owed | hdr_sent) begin
         owed_timer <= 8'd0;
       end else if (owed_timer != 8'hFF) begin
         owed_timer <= owed_timer + 8'd1;
