@@ -353,6 +353,14 @@ A bridge in the UP state that receives INIT answers it:
    the old session of both ends,
 4. it enters the ANSWER state.
 
+The restart is applied between frames. A sequenced frame whose header has
+already left is finished with its old sequence number and session, takes no
+further TLP after the one under way, and is not kept. A frame still being
+filled, whose header has not left, is dropped whole. TLPs in these frames
+and in the replay ring are lost, posted TLPs included. TLPs taken on pcie_rx
+but not yet placed in a frame, and reads not yet split, are sent after the
+restart.
+
 In the other states INIT is handled as follows:
 
 * In the ANSWER state a further INIT is answered with another INIT_ACK of
@@ -529,7 +537,9 @@ Completer Abort completion (Cpl, status 100) under the same rule, even when
 part of its data has already been sent, and its tags are freed once every
 completion already accepted for them has been written. The far end has lost
 those sub-requests, so no fabric completion will follow,
-and any that does carries the old session.
+and any that does carries the old session. No sub-request of such a read
+leaves after the restart. One not yet in a frame is discarded, and a frame
+being filled that may hold one is dropped (section 4.5).
 
 5.5 Ordering
 ------------
@@ -714,6 +724,9 @@ requests can meet on one address or resource.
    * - Completion and pass-through TLP ready at pcie_tx
      - Taken round robin at TLP boundaries, within the ordering rules of
        section 5.5. A TLP once started is sent to its eop.
+   * - INIT answered while a frame is being sent or filled
+     - A frame whose header has left is finished and not kept. A frame
+       whose header has not left is dropped with its TLPs (section 4.5).
    * - Core reset of either end during a link start
      - No specified outcome yet (see :doc:`specification`, section 12.1).
    * - Slot freed and taken again

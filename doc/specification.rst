@@ -800,7 +800,11 @@ The link and read path designs settled these further points, which
   control frames forever. While a new frame waits for ring or window room,
   an owed ACK or NAK is sent at once instead of after ACK_DELAY.
 * A link restart is applied between frames. A frame already under way is
-  finished with its old sequence number and is not kept.
+  finished with its old sequence number, takes no further TLP and is not
+  kept. A frame still being filled is dropped whole, because it may hold
+  sub-requests of reads that the restart ended. Their slots are freed and
+  can be given to new reads, so they are neither sent nor given the new
+  session.
 * The ring reserves 17 beats for every new frame, whatever MAX_FRAME_BEATS
   is. REPLAY_TIMEOUT of 0 replays whenever a frame is unacknowledged.
 * Fabric completions end on 32-byte boundaries, a completion merges at most

@@ -5,6 +5,7 @@ module peb_frame_builder (
   input  logic         clk,
   input  logic         reset,
   input  logic [4:0]   cfg_max_frame_beats,
+  input  logic         link_restart,
 
   input  logic         pt_valid,
   output logic         pt_ready,
@@ -25,7 +26,8 @@ module peb_frame_builder (
   output logic [255:0] fb_data,
   output logic         fb_sop,
   output logic         fb_eop,
-  output logic [2:0]   fb_empty
+  output logic [2:0]   fb_empty,
+  input  logic         fb_started
 );
 
   localparam logic [31:0] PadDw       = 32'hFFFF_FFFF;
@@ -83,11 +85,12 @@ module peb_frame_builder (
   logic         sr_head_four_dw;
   logic [7:0]   sr_head_stamp;
 
+  // A restart ends the reads of every sub-request held here
   peb_link_skid #(
     .WIDTH (137)
   ) u_sr_skid (
     .clk       (clk),
-    .reset     (reset),
+    .reset     (reset | link_restart),
     .in_valid  (sr_valid),
     .in_ready  (sr_ready),
     .in_data   ({sr_stamp, sr_four_dw, sr_header}),
@@ -111,6 +114,8 @@ module peb_frame_builder (
   logic         last_was_sr;
 
   logic         advance;
+  logic         restart_close;
+  logic         restart_drop;
 
   assign advance = ~fb_valid | fb_ready;
 
@@ -169,7 +174,7 @@ module peb_frame_builder (
   always_comb begin
     pick_sr = 1'b0;
     pick_pt = 1'b0;
-    if (~in_tlp) begin
+    if (~in_tlp & ~restart_close) begin
       if (sr_eligible & (~pt_waiting | ~last_was_sr)) begin
         pick_sr = 1'b1;
       end else if (pt_waiting) begin
@@ -424,8 +429,41 @@ module peb_frame_builder (
           first_beat <= 1'b0;
         end
       end
+
+      if (restart_drop | (link_restart & ~fb_started)) begin
+        fb_valid <= 1'b0;
+      end
     end
   end
+
+  // ==========================================================================
+  // Restart
+  // ==========================================================================
+  // At a link restart the frame in hand takes no further TLP and closes at
+  // the next TLP boundary. A frame whose header has not left yet may hold
+  // sub-requests of reads that the restart ended, and would go out in the
+  // new session, so it is dropped whole, the rest of a TLP under way
+  // included.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      restart_close <= 1'b0;
+      restart_drop  <= 1'b0;
+    end else if (link_restart) begin
+      restart_close <= 1'b1;
+      restart_drop  <= ~fb_started;
+    end else if (~in_tlp & ~frame_open) begin
+      restart_close <= 1'b0;
+      restart_drop  <= 1'b0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (~reset & restart_drop) begin
+      assert (~fb_started);
+    end
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (acc_load) begin

@@ -370,8 +370,10 @@ module peb_read_splitter #(
   // --------------------------------------------------------------------------
   // Sub-request output
   // --------------------------------------------------------------------------
+  // A restart aborts the read of a sub-request held here and frees its
+  // slot, so the sub-request is dropped rather than sent in the new session.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || link_restart) begin
       sr_valid <= 1'b0;
     end else if (allocate) begin
       sr_valid <= 1'b1;

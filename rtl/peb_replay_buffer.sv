@@ -16,6 +16,7 @@ module peb_replay_buffer (
   input  logic         fb_sop,
   input  logic         fb_eop,
   input  logic [2:0]   fb_empty,
+  output logic         fb_started,
 
   output logic         tx_valid,
   input  logic         tx_ready,
@@ -275,6 +276,9 @@ module peb_replay_buffer (
 
   assign fb_ready = (mode == ModeNewBody) & send_ready;
   assign new_beat = fb_valid & fb_ready;
+
+  // The frame held by the builder after this edge has its header on mac_tx
+  assign fb_started = start_new | ((mode == ModeNewBody) & ~(new_beat & fb_eop));
 
   assign replay_boundary = (mode == ModeReplay) & replay_need_header;
   assign replay_stop     = replay_boundary & (restart_pending | replay_request | (replay_out_seq == next_seq));

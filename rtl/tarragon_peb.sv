@@ -344,11 +344,13 @@ module tarragon_peb #(
   logic         fb_sop;
   logic         fb_eop;
   logic [2:0]   fb_empty;
+  logic         fb_started;
 
   peb_frame_builder u_frame_builder (
     .clk                 (core_clk_root),
     .reset               (core_reset),
     .cfg_max_frame_beats (cfg_max_frame_beats),
+    .link_restart        (link_restart),
     .pt_valid            (pt_valid),
     .pt_ready            (pt_ready),
     .pt_data             (pt_data),
@@ -366,7 +368,8 @@ module tarragon_peb #(
     .fb_data             (fb_data),
     .fb_sop              (fb_sop),
     .fb_eop              (fb_eop),
-    .fb_empty            (fb_empty)
+    .fb_empty            (fb_empty),
+    .fb_started          (fb_started)
   );
 
   // Link interconnect
@@ -407,6 +410,7 @@ module tarragon_peb #(
     .fb_sop             (fb_sop),
     .fb_eop             (fb_eop),
     .fb_empty           (fb_empty),
+    .fb_started         (fb_started),
     .tx_valid           (tx_valid),
     .tx_ready           (tx_ready),
     .tx_data            (tx_data),
