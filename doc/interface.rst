@@ -179,7 +179,9 @@ it is high. It is high during a core reset and until the classifier's queue
 has room again. A controller that
 exceeds the allowance of 8 stalls pcie_rx (pcie_rx_ready low) until the queue
 has room, and nothing is dropped. pcie_rx_ready is low while the link is not
-up, whatever np_stop shows.
+up, whatever np_stop shows, except to finish a TLP whose first beat was
+taken. The rest of that TLP is then taken at up to one beat every second
+cycle, and no further TLP is taken.
 
 ==============================
 3. Frame format
@@ -727,6 +729,9 @@ requests can meet on one address or resource.
    * - INIT answered while a frame is being sent or filled
      - A frame whose header has left is finished and not kept. A frame
        whose header has not left is dropped with its TLPs (section 4.5).
+   * - INIT answered while a TLP is taken on pcie_rx
+     - The rest of the TLP is taken (section 2.3), so a frame that carries
+       it ends and the INIT_ACK follows at that frame boundary.
    * - Core reset of either end during a link start
      - No specified outcome yet (see :doc:`specification`, section 12.1).
    * - Slot freed and taken again

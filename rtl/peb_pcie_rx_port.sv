@@ -38,13 +38,16 @@ module peb_pcie_rx_port (
   logic         skid_error;
   logic         drop_beat;
   logic         dropping;
+  logic         tlp_open;
+  logic         tlp_open_now;
+  logic         finish_tlp;
 
   peb_skid_buffer #(
     .WIDTH (262)
   ) u_skid (
     .clk           (clk),
     .reset         (reset),
-    .enable        (link_up & cfg_loaded),
+    .enable        ((link_up & cfg_loaded) | finish_tlp),
     .pin_valid     (pcie_rx_valid),
     .pin_ready     (pcie_rx_ready),
     .pin_data      ({pcie_rx_data, pcie_rx_sop, pcie_rx_eop, pcie_rx_empty, pcie_rx_error}),
@@ -54,6 +57,23 @@ module peb_pcie_rx_port (
     .out_ready     (skid_ready),
     .out_data      (skid_data)
   );
+
+  // TLP under way
+  // A TLP whose first beat was taken is taken to its eop even when the link
+  // goes down, because the frame that carries it may already be on mac_tx
+  // and the restart waits for that frame to end. The port register shows
+  // the eop a cycle late, so without the link ready is raised at most every
+  // second cycle and never just after a beat that may have been the last.
+  assign tlp_open_now = arrival_valid ? ~arrival_data[4] : tlp_open;
+  assign finish_tlp   = tlp_open_now & ~pcie_rx_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tlp_open <= 1'b0;
+    end else if (arrival_valid) begin
+      tlp_open <= ~arrival_data[4];
+    end
+  end
 
   // Memory read seen at the port register, for the non-posted credit count
   assign read_arrival = arrival_valid
