@@ -179,7 +179,9 @@ it is high. It is high during a core reset and until the classifier's queue
 has room again. A controller that
 exceeds the allowance of 8 stalls pcie_rx (pcie_rx_ready low) until the queue
 has room, and nothing is dropped. pcie_rx_ready is low while the link is not
-up, whatever np_stop shows.
+up, whatever np_stop shows, except to finish a TLP whose first beat was
+taken. The rest of that TLP is then taken at up to one beat every second
+cycle, and no further TLP is taken.
 
 ==============================
 3. Frame format
@@ -357,6 +359,13 @@ A bridge in the UP state that receives INIT answers it:
    the session in the INIT (modulo 16), so that the new session differs from
    the old session of both ends,
 4. it enters the ANSWER state.
+
+The restart is applied between frames. A sequenced frame whose header has
+already left is finished with its old sequence number and session, takes no
+further TLP after the one under way, and is not kept. A frame still being
+filled, whose header has not left, is dropped whole. TLPs in these frames
+and in the replay ring are lost, posted TLPs included. TLPs taken on pcie_rx
+but not yet placed in a frame are sent after the restart.
 
 Reads still in the non-posted queue, and a read in the splitter that has not
 yet taken a tag, are not outstanding. They are split after the restart under
@@ -549,7 +558,9 @@ Completer Abort completion (Cpl, status 100) under the same rule, even when
 part of its data has already been sent, and its tags are freed once every
 completion that the reorder unit had taken for them has been written. The far end has lost
 those sub-requests, so no fabric completion will follow,
-and any that does carries the old session.
+and any that does carries the old session. No sub-request of such a read
+leaves after the restart. One not yet in a frame is discarded, and a frame
+being filled that may hold one is dropped (section 4.5).
 
 5.5 Ordering
 ------------
@@ -741,6 +752,12 @@ requests can meet on one address or resource.
    * - Completion and pass-through TLP ready at pcie_tx
      - Taken round robin at TLP boundaries, within the ordering rules of
        section 5.5. A TLP once started is sent to its eop.
+   * - INIT answered while a frame is being sent or filled
+     - A frame whose header has left is finished and not kept. A frame
+       whose header has not left is dropped with its TLPs (section 4.5).
+   * - INIT answered while a TLP is taken on pcie_rx
+     - The rest of the TLP is taken (section 2.3), so a frame that carries
+       it ends and the INIT_ACK follows at that frame boundary.
    * - Core reset of either end during a link start
      - No specified outcome yet (see :doc:`specification`, section 12.1).
    * - Slot freed and taken again
