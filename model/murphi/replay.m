@@ -21,9 +21,12 @@ const
   ECHO_CHECK      : 1;
   INIT_TIE_BREAK  : 1;
   ACK_AFTER_START : 1;
+  ANY_INIT        : 1;  -- the higher end in INIT answers any session
+  ANSWER_SESSION  : 1;  -- ANSWER goes up only on its own session
+  FOREIGN_ACK     : 1;  -- an INIT_ACK of another start sends back to INIT
 
-  -- 0: core resets only while the link is settled
-  RESET_DURING_START : 0;
+  -- 1: one of the resets may be a power-on
+  POWER_ON        : 1;
 
   -- completion session check
   CHECK_SESSION   : 1;
@@ -81,7 +84,6 @@ type
     phase         : phase_t;
     session       : session_t;
     echo          : session_t;
-    answered      : session_t;
 
     -- sender
     next_seq : seq_t;
@@ -145,16 +147,6 @@ begin
   return distance >= 1 & distance <= WINDOW;
 end;
 
-function link_settled() : boolean;
-begin
-  return forall n : node_t do
-    bridge[n].phase = P_UP
-    & forall i : slot_t do
-        i < chan[n].count -> !chan[n].slot[i].init & !chan[n].slot[i].init_ack
-      endforall
-  endforall;
-end;
-
 procedure push(n : node_t; f : frame_t);
 begin
   assert room(n) "push into a full channel";
@@ -179,12 +171,10 @@ begin
   f.init := bridge[n].phase = P_INIT;
   f.init_ack := bridge[n].phase = P_ANSWER;
   f.nak := false;
-  if f.init then
-    f.session := bridge[n].session;
-  elsif f.init_ack then
-    f.session := bridge[n].session;
+  f.session := bridge[n].session;
+  if f.init_ack then
     f.echo := bridge[n].echo;
-  else
+  elsif !f.init then
     f.ack := bridge[n].expected;
     f.nak := bridge[n].nak_owed;
     if bridge[n].nak_owed then
@@ -298,9 +288,6 @@ begin
       if !isundefined(bridge[n].echo) then
         bridge[n].echo := (bridge[n].echo - shift + SESSIONS) % SESSIONS;
       endif;
-      if !isundefined(bridge[n].answered) then
-        bridge[n].answered := (bridge[n].answered - shift + SESSIONS) % SESSIONS;
-      endif;
       for s : seq_t do
         if !isundefined(bridge[n].ring[s].tag) then
           bridge[n].ring[s].tag := (bridge[n].ring[s].tag - shift + SESSIONS) % SESSIONS;
@@ -358,7 +345,6 @@ begin
   if bridge[n].phase = P_ANSWER then
     -- a repeated INIT of the same start: answer again, same session
     bridge[n].echo := f.session;
-    bridge[n].answered := f.session;
   else
     -- new session, never the one the INIT carries
     if KEEP_SESSION = 1 & (bridge[n].session + 1) % SESSIONS = f.session then
@@ -367,7 +353,6 @@ begin
       bridge[n].session := (bridge[n].session + 1) % SESSIONS;
     endif;
     bridge[n].echo := f.session;
-    bridge[n].answered := f.session;
     restart(n);
     void_reads(n);
     bridge[n].phase := P_ANSWER;
@@ -385,6 +370,15 @@ begin
     bridge[n].ack_owed := true;
   endif;
   rotate_sessions();
+end;
+
+-- leave the start or the link and send INIT again, session kept
+procedure withdraw(n : node_t);
+begin
+  void_reads(n);
+  restart(n);
+  bridge[n].phase := P_INIT;
+  undefine bridge[n].echo;
 end;
 
 procedure take_ack(n : node_t; f : frame_t);
@@ -479,15 +473,17 @@ end;
 procedure receive(n : node_t; f : frame_t);
 begin
   if f.init then
-    if bridge[n].phase != P_INIT then
+    switch bridge[n].phase
+    case P_UP, P_ANSWER:
       answer_init(n, f);
-    elsif INIT_TIE_BREAK = 0 then
-      answer_init(n, f);
-    elsif n = 1 & (isundefined(bridge[n].answered) | f.session != bridge[n].answered) then
-      -- Both ends start: the higher source address answers and drops its
-      -- own INIT. A repeat of the last INIT answered here is stale.
-      answer_init(n, f);
-    endif;
+    case P_INIT:
+      -- Both ends start: only the higher source address answers.
+      if INIT_TIE_BREAK = 0 then
+        answer_init(n, f);
+      elsif n = 1 & (ANY_INIT = 1 | f.session = bridge[n].session) then
+        answer_init(n, f);
+      endif;
+    endswitch;
 
   elsif f.init_ack then
     switch bridge[n].phase
@@ -496,11 +492,20 @@ begin
         adopt(n, f);
       endif;
     case P_ANSWER:
-      error "INIT_ACK received while answering an INIT";
+      -- Both ends answered, possibly with the same session: the lower one
+      -- starts again.
+      if FOREIGN_ACK = 1 & n = 0 then
+        withdraw(n);
+      endif;
     case P_UP:
-      if ACK_AFTER_START = 1 & f.session = bridge[n].session then
-        -- the far end still waits for its first frame without INIT
-        bridge[n].ack_owed := true;
+      if f.session = bridge[n].session then
+        if ACK_AFTER_START = 1 then
+          -- the far end still waits for its first frame without INIT
+          bridge[n].ack_owed := true;
+        endif;
+      elsif FOREIGN_ACK = 1 then
+        -- the far end answers a start that this end has left
+        withdraw(n);
       endif;
     endswitch;
 
@@ -509,11 +514,13 @@ begin
     case P_INIT:
       -- traffic of the earlier link: discarded
     case P_ANSWER:
-      bridge[n].phase := P_UP;
-      undefine bridge[n].echo;
-      take_ack(n, f);
-      if f.kind = F_DATA then
-        take_sequenced(n, f);
+      if ANSWER_SESSION = 0 | f.session = bridge[n].session then
+        bridge[n].phase := P_UP;
+        undefine bridge[n].echo;
+        take_ack(n, f);
+        if f.kind = F_DATA then
+          take_sequenced(n, f);
+        endif;
       endif;
     case P_UP:
       take_ack(n, f);
@@ -540,11 +547,8 @@ begin
   if KEEP_SESSION = 0 then
     bridge[n].session := 0;
   endif;
+  withdraw(n);
   rotate_sessions();
-  void_reads(n);
-  restart(n);
-  bridge[n].phase := P_INIT;
-  undefine bridge[n].echo;
 end;
 
 -- ============================================================================
@@ -700,15 +704,36 @@ ruleset n : node_t do
     endif;
   endrule;
 
-  -- A reset that starts while a link start is still in progress is not
-  -- modelled, see the open case in the specification.
   rule "core reset"
-    !quiet & resets < RESETS & (RESET_DURING_START = 1 | link_settled())
+    !quiet & resets < RESETS
   ==>
   begin
     resets := resets + 1;
     core_reset(n);
   endrule;
+
+  -- Power-on clears the session. Sessions are rotated, so the cleared value
+  -- may stand at any distance from the far end's session. The power-on lasts
+  -- longer than a round trip: every frame this end sent has arrived, and
+  -- every frame sent to it is lost. Its host loses the completions it owed.
+  ruleset cleared : session_t do
+    rule "power on"
+      POWER_ON = 1 & !quiet & resets < RESETS & chan[n].count = 0
+    ==>
+    begin
+      resets := resets + 1;
+      while chan[peer(n)].count > 0 do
+        pop(peer(n));
+      endwhile;
+      for h : host_t do
+        undefine bridge[n].host[h];
+        bridge[n].host[h].valid := false;
+      endfor;
+      bridge[n].session := cleared;
+      withdraw(n);
+      rotate_sessions();
+    endrule;
+  endruleset;
 
 endruleset;
 

@@ -102,6 +102,10 @@ check() {
 # configurations
 if [ "${1:-}" = "--faults" ]; then
   check replay_no_session_check replay.m fail READS=1 WRITES=0 RESETS=1 CHANNEL=1 HOST_DEPTH=2 CHECK_SESSION=0
+  check replay_old_start        replay.m fail READS=0 WRITES=1 RESETS=2 CHANNEL=1 HOST_DEPTH=3 POWER_ON=0 ANY_INIT=0 ANSWER_SESSION=0 FOREIGN_ACK=0
+  check replay_no_any_init      replay.m fail READS=0 WRITES=1 RESETS=2 CHANNEL=1 HOST_DEPTH=3 ANY_INIT=0
+  check replay_no_answer_check  replay.m fail READS=0 WRITES=1 RESETS=2 CHANNEL=1 HOST_DEPTH=3 ANSWER_SESSION=0
+  check replay_no_foreign_ack   replay.m fail READS=0 WRITES=1 RESETS=2 CHANNEL=1 HOST_DEPTH=3 FOREIGN_ACK=0
   check tag_no_bypass           tag_pipeline.m fail BYPASS=0
 else
   check replay_writes replay.m pass READS=0 WRITES=1 RESETS=2 CHANNEL=2 HOST_DEPTH=3
