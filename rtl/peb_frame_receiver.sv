@@ -17,6 +17,8 @@ module peb_frame_receiver (
   input  logic         rxf_bad_frame,
 
   input  logic         link_init,
+  input  logic         link_answer,
+  input  logic [3:0]   link_session,
   input  logic         link_restart,
 
   output logic         peer_valid,
@@ -278,6 +280,7 @@ module peb_frame_receiver (
   logic        head_cycle;
   logic        head_match;
   logic        head_sequenced;
+  logic        link_closed;
   logic        frame_accept;
   logic        frame_duplicate;
   logic        frame_ahead;
@@ -298,11 +301,14 @@ module peb_frame_receiver (
   assign head_sequenced = head_cycle & head_match & ~head_flags[0];
   assign seq_distance   = head_seq - expected_seq;
 
+  // While answering, only frames of the new session count.
+  assign link_closed = link_init | (link_answer & (head_session != link_session));
+
   // A later seq is up to half the sequence space ahead; the rest is earlier.
-  assign frame_accept    = head_sequenced & ~link_init & (seq_distance == 12'd0);
-  assign frame_duplicate = head_sequenced & ~link_init & seq_distance[11];
-  assign frame_ahead     = head_sequenced & ~link_init & ~seq_distance[11] & (seq_distance != 12'd0);
-  assign frame_discard   = (head_cycle & ~head_match) | (head_sequenced & link_init) | frame_duplicate | frame_ahead;
+  assign frame_accept    = head_sequenced & ~link_closed & (seq_distance == 12'd0);
+  assign frame_duplicate = head_sequenced & ~link_closed & seq_distance[11];
+  assign frame_ahead     = head_sequenced & ~link_closed & ~seq_distance[11] & (seq_distance != 12'd0);
+  assign frame_discard   = (head_cycle & ~head_match) | (head_sequenced & link_closed) | frame_duplicate | frame_ahead;
 
   // ==========================================================================
   // ACK and NAK owed

@@ -49,6 +49,9 @@ module peb_link_control (
   logic       answer_again;
   logic       adopt;
   logic       confirm;
+  logic       own_session;
+  logic       go_up;
+  logic       withdraw;
   logic       repeat_due;
   logic       raise_request;
   logic [3:0] session_step;
@@ -59,18 +62,24 @@ module peb_link_control (
   assign init_ack_seen = event_valid & ~peer_init & peer_init_ack;
   assign plain_seen    = event_valid & ~peer_init & ~peer_init_ack;
 
-  // While both ends start, only the end with the higher MAC_SRC answers, and
-  // only an INIT of its own session. An INIT of another session is a stale
-  // repeat from before the last start.
-  assign answer_new   = init_seen & ((state == StateUp) | ((state == StateInit) & peer_mac_low & (peer_session == session)));
+  // While both ends start, only the end with the higher MAC_SRC answers. It
+  // answers an INIT of any session, because the two sessions can differ for
+  // good after a core reset during a start.
+  assign own_session  = (peer_session == session);
+  assign answer_new   = init_seen & ((state == StateUp) | ((state == StateInit) & peer_mac_low));
   assign answer_again = init_seen & (state == StateAnswer);
 
   // An INIT_ACK echoing another session answers an older INIT and is ignored.
-  // In ANSWER an INIT_ACK is ignored too.
   assign adopt   = init_ack_seen & (state == StateInit) & (peer_echo == session);
-  assign confirm = init_ack_seen & (state == StateUp) & (peer_session == session);
+  assign confirm = init_ack_seen & (state == StateUp) & own_session;
+  assign go_up   = plain_seen & (state == StateAnswer) & own_session;
 
-  assign link_restart = answer_new | adopt;
+  // Back to INIT on an INIT_ACK of another session when up, since the far end
+  // answers a start that this end has left. In ANSWER the lower end goes back
+  // on any INIT_ACK, since both ends answered, possibly with one session.
+  assign withdraw = init_ack_seen & (((state == StateUp) & ~own_session) | ((state == StateAnswer) & ~peer_mac_low));
+
+  assign link_restart = answer_new | adopt | withdraw;
 
   // new session differs from the old session of both ends
   assign session_step   = session + 4'd1;
@@ -146,7 +155,11 @@ module peb_link_control (
         hdr_echo <= peer_session;
       end else if (adopt) begin
         state <= StateUp;
-      end else if (plain_seen & (state == StateAnswer)) begin
+      end else if (withdraw) begin
+        state          <= StateInit;
+        hdr_echo       <= 4'd0;
+        interval_timer <= 10'd0;
+      end else if (go_up) begin
         state    <= StateUp;
         hdr_echo <= 4'd0;
       end

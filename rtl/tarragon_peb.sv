@@ -583,6 +583,8 @@ module tarragon_peb #(
     .rxf_empty     (rxf_empty),
     .rxf_bad_frame (rxf_bad_frame),
     .link_init     (link_init),
+    .link_answer   (hdr_init_ack),
+    .link_session  (session),
     .link_restart  (link_restart),
     .peer_valid    (peer_valid),
     .peer_ack      (peer_ack),
