@@ -65,9 +65,11 @@ apb_rst_n). A shorter pulse can leave one side of a FIFO uncleared.
 At power-on the three may be released in any order. The link starts once the
 core domain is out of reset, the settings are loaded and the far end answers.
 pcie_rx_ready stays low until then. Power-on must assert core_rst_n and
-apb_rst_n together at both ends of a path, because only an APB reset
-overlapping a core reset clears the session number. Two ends that power up
-with different sessions can wait in INIT for good. A
+apb_rst_n together, because only an APB reset overlapping a core reset clears
+the session number. When one end of a path is powered on while the other end
+keeps running, its core_rst_n must stay low for longer than a fabric round
+trip, so that no frame of the old link is still in flight when it starts the
+link again. A
 PCIe hot reset should reset core_rst_n alone. The far end then ends with
 Completer Abort the reads of its own host that were in flight through this
 bridge, and this bridge's own outstanding reads are lost, so the local host
@@ -209,8 +211,5 @@ The items below are open. Each is also listed in ``signoff/pending``.
 * The chip-level share of the IR budget is not agreed.
 * Whether the MAC accepts pauses within a frame, and how it ends a frame
   cut by a reset, is not confirmed.
-* A core reset of either bridge while a link start is in progress has no
-  specified outcome yet. Neither bridge of a path should be reset again
-  until STATUS of both shows the link up after the previous reset.
 * The hand-off target and the names of the views may still change with the
   Makefile.

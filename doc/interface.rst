@@ -249,8 +249,9 @@ header in these cases:
 
 Every other frame is good. The header of every good frame is used as
 section 4 describes, whether or not its sequence number is accepted. The
-source MAC and the session field of received frames other than INIT and
-INIT_ACK are not checked.
+source MAC of a received frame is not checked, and the session field of a
+frame without INIT or INIT_ACK is checked only in the ANSWER state (section
+4.5).
 
 ==============================
 4. Link protocol
@@ -280,6 +281,7 @@ seq = expected             accepted: TLPs extracted, expected incremented, an AC
 seq earlier (duplicate)    discarded and counted, an ACK owed again
 seq later (gap)            discarded and counted, a NAK owed
 any, in INIT state         discarded and counted (section 4.5)
+other session, in ANSWER   discarded and counted (section 4.5)
 =========================  ===========================================================================
 
 Only one NAK is sent for each gap. Once a header with the NAK flag has been
@@ -321,20 +323,24 @@ or timeout that finds nothing unacknowledged is ignored.
 --------------------------
 
 Each bridge is in one of three link states. The rules below were checked in
-the replay model (see :doc:`protocol_models`). They rely on frames in each
-direction arriving in the order they were sent, with loss allowed, which a
-point-to-point Ethernet path and the receive frame store give.
+the replay model (see :doc:`protocol_models`), with core resets and a
+power-on at either end at any point of a link start. They rely on frames in
+each direction arriving in the order they were sent, with loss allowed, which
+a point-to-point Ethernet path and the receive frame store give.
 
 ======  ================================  ==========================================  ==============================
 State   Entered                           Sends                                       Left
 ======  ================================  ==========================================  ==============================
-INIT    core reset                        an INIT control frame once the settings     INIT_ACK adopted: UP.
-                                          are loaded, then every 1024 core cycles.    INIT answered: ANSWER
+INIT    core reset, or an INIT_ACK of     an INIT control frame once the settings     INIT_ACK adopted: UP.
+        another start                     are loaded, then every 1024 core cycles.    INIT answered: ANSWER
                                           Nothing sequenced
-ANSWER  INIT answered                     an INIT_ACK control frame at once and       first good frame without
-                                          every 1024 core cycles, INIT_ACK in every   INIT: UP
-                                          header. Nothing sequenced
-UP      as above                          everything, without INIT flags              INIT answered: ANSWER
+ANSWER  INIT answered                     an INIT_ACK control frame at once and       first good frame of its own
+                                          every 1024 core cycles, INIT_ACK in every   session without INIT: UP.
+                                          header. Nothing sequenced                   INIT_ACK at the lower end:
+                                                                                      INIT
+UP      as above                          everything, without INIT flags              INIT answered: ANSWER.
+                                                                                      INIT_ACK of another session:
+                                                                                      INIT
 ======  ================================  ==========================================  ==============================
 
 Every header carries the sender's session in byte 15 bits 3:0. An INIT_ACK
@@ -342,7 +348,29 @@ also carries, in bits 7:4, the session of the INIT that it answers (the
 echo). pcie_rx_ready is low in the INIT state. The acknowledgement and NAK
 fields of frames that carry INIT or INIT_ACK are ignored.
 
-A bridge in the UP state that receives INIT answers it:
+A good frame is handled by the link state and the frame's flags as the table
+below gives. The higher end is the bridge whose own MAC_SRC is above the
+source MAC of the frame, and the lower end is the other one. The session of a
+frame is compared with the bridge's own session.
+
+======  ===============================  ===================================  ===================================
+State   INIT                             INIT_ACK                             Frame without INIT or INIT_ACK
+======  ===============================  ===================================  ===================================
+INIT    higher end: answered as a new    adopted if its echo equals the       discarded whole, and counted if
+        start, whatever its session.     bridge's session, otherwise          sequenced
+        Lower end: ignored               ignored as a stale repeat
+ANSWER  answered again with the same     higher end: ignored. Lower end:      own session: UP, then handled
+        session, with no new session,    back to INIT, because both ends      normally. Another session:
+        restart or abort                 answered                             discarded whole, and counted if
+                                                                              sequenced
+UP      answered as a new start          own session: a frame without INIT    handled normally (sections 4.2 to
+                                         is owed within ACK_DELAY. Another    4.4)
+                                         session: back to INIT, because it
+                                         answers a start that the bridge
+                                         has left
+======  ===============================  ===================================  ===================================
+
+A bridge that answers an INIT as a new start does the following:
 
 1. it restarts both sequence numbers (next seq 0, expected 0) and empties
    its replay ring,
@@ -353,29 +381,17 @@ A bridge in the UP state that receives INIT answers it:
    the old session of both ends,
 4. it enters the ANSWER state.
 
-In the other states INIT is handled as follows:
+A bridge that adopts an INIT_ACK takes the new session, restarts both
+sequence numbers, enters the UP state, and sends a frame without INIT within
+ACK_DELAY, a control frame if no other frame is ready. A bridge that goes
+back to INIT restarts both sequence numbers, empties its replay ring and ends
+every outstanding read with Completer Abort, as when it answers, but keeps its
+session. It sends INIT at once.
 
-* In the ANSWER state a further INIT is answered with another INIT_ACK of
-  the same session, with no new session, restart or abort.
-* In the INIT state a bridge answers an INIT only if its own MAC_SRC is
-  above the source MAC of the frame and the INIT carries its own session. It
-  then stops sending INIT and answers as from the UP state. Otherwise it
-  ignores the INIT: the lower bridge waits for the INIT_ACK, and an INIT of
-  another session is a stale repeat of an earlier start.
-
-A bridge in the INIT state adopts an INIT_ACK only if its echo equals the
-bridge's own session. It then takes the new session, restarts both sequence
-numbers, enters the UP state, and sends a frame without INIT within
-ACK_DELAY, a control frame if no other frame is ready. Any other INIT_ACK in
-the INIT state is a stale repeat and is ignored. In the INIT state every
-other frame is discarded whole and counted. An INIT_ACK of its own session
-received in the UP state is answered the same way with a frame without INIT.
-In the ANSWER state the first good frame without INIT or INIT_ACK moves the
-bridge to UP and is then handled normally. An INIT_ACK received in the ANSWER
-state is ignored, and under these rules none arrives there.
-
-A core reset of either end while a link start is in progress has no
-specified outcome yet (see :doc:`specification`, section 12.1).
+After a core reset of either end, at any point and also during a link start,
+the link starts again under these rules. The same holds for a power-on of one
+end while the other keeps running, provided the power-on lasts longer than a
+fabric round trip (see :doc:`integration`, section 2).
 
 The session number survives a core reset, because two ends that both
 restarted from 0 could agree on a session equal to the old one. It is
@@ -715,7 +731,8 @@ requests can meet on one address or resource.
      - Taken round robin at TLP boundaries, within the ordering rules of
        section 5.5. A TLP once started is sent to its eop.
    * - Core reset of either end during a link start
-     - No specified outcome yet (see :doc:`specification`, section 12.1).
+     - The link starts again under the rules of section 4.5, whatever the
+       two sessions are.
    * - Slot freed and taken again
      - A slot returns to the free list only after its last fabric completion
        has been accepted and written (section 5.4), so no completion or write

@@ -45,7 +45,7 @@ The table below lists the state of one bridge.
 Part               State
 =================  ===========================================================
 Link control       phase (INIT, ANSWER, UP), session, echo of the last INIT
-                   answered, session of the last INIT answered
+                   answered
 Sender             next seq, oldest unacknowledged seq, replay ring indexed
                    by seq, replay flag and resend pointer
 Receiver           expected seq, NAK sent, NAK owed, ACK owed
@@ -58,9 +58,15 @@ The environment may fire any of these actions at any time: drop the frame at
 the head of a channel, corrupt it (it is discarded and a NAK is owed), fire
 the replay timer of a sender with unacknowledged frames, send an owed ACK or
 NAK as a control frame, repeat INIT or INIT_ACK, and reset the core of either
-bridge. Loss at the head of an in-order channel covers loss at any point. A
-ghost switch, ``traffic stops``, ends new host traffic, loss and resets. The
-host still answers owed reads after it.
+bridge, in any link state and with INIT or INIT_ACK frames in flight. One of
+the resets of a run may instead be a power-on of either bridge. A power-on
+fires only when every frame that bridge sent has arrived, drops every frame
+in flight to it, clears its host's owed completions and sets its session to
+any value. Because sessions are rotated, any value stands for the cleared
+session 0 at any distance from the far end's session. Loss at the head of an
+in-order channel covers loss at any point. A ghost switch, ``traffic stops``,
+ends new host traffic, loss and resets. The host still answers owed reads
+after it.
 
 2.2 Size
 --------
@@ -75,7 +81,7 @@ Sequence space                  4 (wraps)           4 (wraps)
 Frames unacknowledged           2                   2
 Frames in flight per direction  2                   1
 Sessions                        4                   4
-Core resets per run             2                   1
+Resets, one may be a power-on   2                   1
 Host traffic of bridge 0        writes              reads
 Host traffic of bridge 1        none                completions
 Loss and FCS errors             unbounded           unbounded
@@ -95,12 +101,15 @@ referenced. Neither step changes what the protocol can see.
 * Time is not modelled. ACK_DELAY, REPLAY_TIMEOUT and INIT_INTERVAL are
   nondeterministic, so every ordering of timer events is covered, but no
   throughput or latency figure follows.
-* A core reset is applied only while both bridges are up and no INIT or
-  INIT_ACK is in flight. A reset during a link start is an open case
-  (section 7). Two overlapping resets, and so both bridges in INIT at once,
-  are not checked.
 * The reads configuration allows one reset and one frame in flight per
-  direction, and the writes configuration has no reads.
+  direction, and the writes configuration has no reads. Two resets during a
+  start with reads outstanding, and so the stale completion after a power-on
+  that the specification describes in section 12.1, are not checked. With
+  two resets the reads configuration explored 18.7 million states with 8
+  sessions without a safety error, but its liveness pass did not finish in
+  300 s, and with 4 sessions it wraps the session within two starts.
+* A power-on is taken to last longer than a fabric round trip. A shorter
+  one, which leaves frames of the old link in flight, is not checked.
 * Eth resets are not modelled beyond their effect, which is loss.
 * Wrong-address frames are not modelled (they are discarded like losses).
 * The session wraps after 4 values. A stale completion that outlives three
@@ -187,9 +196,8 @@ Order      An ack never lies outside the window of unacknowledged frames,
 Progress   From every reachable state, once traffic stops, a state with both
            bridges up, nothing unacknowledged, no read outstanding and
            empty channels can be reached (replay, rumur liveness)
-Protocol   Every message is expected in the state that receives it. An
-           INIT_ACK while answering, and an ack outside the window, are
-           errors (replay)
+Protocol   An ack outside the window of unacknowledged frames is an error
+           (replay)
 Data       Every read is answered in address order, each unit exactly once,
            from the data of its own sub-request, or ends with exactly one
            error completion and nothing after it (tag pipeline)
@@ -215,8 +223,8 @@ Times include the liveness pass and vary by about 15 s between runs.
 ==============  ===========  ============  ========  ========
 Configuration   States       Rules fired   Time      Result
 ==============  ===========  ============  ========  ========
-replay_writes   2,333,082    11,993,195    82 s      pass
-replay_reads    1,517,474    6,903,139     55 s      pass
+replay_writes   1,629,656    9,075,085     71 s      pass
+replay_reads    1,385,662    6,373,870     54 s      pass
 tag_pipeline    102,591      427,796       5 s       pass
 ==============  ===========  ============  ========  ========
 
@@ -228,15 +236,29 @@ reads configuration was given one frame in flight and one reset.
 6. Planted faults
 =================
 
-``run.sh --faults`` removes one check at a time from the passing models. Both
-faults are caught. The state count at which the counterexample is found
-depends on thread timing.
+``run.sh --faults`` removes one check at a time from the passing models, and
+runs the link start rule as first written. The four replay link start faults
+run in the writes configuration with one frame in flight per direction. Every
+fault is caught. The state count at which a safety counterexample is found
+depends on thread timing. A liveness counterexample is found after the whole
+state space has been explored, so its count is fixed.
 
 =====================  =============================  ===========  ========================================
 Fault                  Change                         States       Result
 =====================  =============================  ===========  ========================================
-No session check       completion session not         9k to 15k    completion of a read from before the
+No session check       completion session not         30k to 37k   completion of a read from before the
                        compared with the bridge's                  restart accepted
+Old start rule         the higher end in INIT         155,656      liveness: both ends wait in INIT with
+                       answers only its own session,               different sessions
+                       ANSWER goes up on any frame,
+                       INIT_ACK of another start
+                       ignored, no power-on
+Answer any INIT        the higher end in INIT         213,176      liveness: both ends wait in INIT with
+removed                answers only its own session                different sessions
+Answer session check   ANSWER goes up on a frame of   14k to 76k   ack outside the window of
+removed                any session                                 unacknowledged frames
+Back to INIT removed   an INIT_ACK of another start   221,860      liveness: one end up, the other
+                       is ignored in UP and ANSWER                 answering for good
 No bypass              S2 uses the S1 read even       149 to 296   invariant ``no lost update`` fails
                        when the previous cycle wrote
                        the same slot
@@ -248,9 +270,10 @@ No bypass              S2 uses the S1 read even       149 to 296   invariant ``n
 7.1 Link start
 --------------
 
-The link start as first written failed in three ways. The rules below pass
-in both replay configurations. Each counterexample became a testbench case
-(section 8).
+The rules below pass in both replay configurations. Each counterexample of
+the first model, with resets only while the link was up, became a testbench
+case (section 8). The traces with resets during a link start are described
+in section 7.2.
 
 1. The session number is kept through a core reset. Otherwise two ends reset
    together restart from the same value and can agree on a new session equal
@@ -268,8 +291,9 @@ in both replay configurations. Each counterexample became a testbench case
    is answered again with the same session, without a new restart, session
    step or read abort.
 6. A bridge in INIT discards every frame without INIT, including its ack
-   and NAK fields. A bridge in ANSWER moves up on the first frame without
-   INIT and then processes that frame in full.
+   and NAK fields. A bridge in ANSWER moves up on the first frame of its own
+   session without INIT and then processes that frame in full. It discards a
+   frame of another session as in INIT.
 7. A bridge that adopts an INIT_ACK owes an ACK at once, and so sends a
    control frame within ACK_DELAY even with no traffic. ANSWER repeats
    CTRL|INIT_ACK every INIT_INTERVAL, and an up bridge that receives an
@@ -277,9 +301,11 @@ in both replay configurations. Each counterexample became a testbench case
    whose first ACK after start is lost leaves one end unable to send
    sequenced frames (case TB-R3).
 8. When a bridge in INIT receives an INIT, only the bridge with the higher
-   MAC_SRC answers, and only an INIT of its own session. The other ignores it
-   and waits for the INIT_ACK. This rule is checked only with the resets of
-   section 2.3, so the both-in-INIT case itself is not covered.
+   MAC_SRC answers, and it answers an INIT of any session. The other ignores
+   it and waits for the INIT_ACK.
+9. An up bridge that receives an INIT_ACK of another session, and the lower
+   bridge in ANSWER on any INIT_ACK, go back to INIT. The bridge restarts
+   both sequence numbers, aborts its read and keeps its session.
 
 The sequence rules of the specification hold unchanged. A frame whose
 distance (seq - expected) mod 4096 is 1 to 2047 is ahead and owes one NAK per
@@ -288,31 +314,29 @@ nothing unacknowledged is ignored. The rules rely on each direction
 delivering frames in the order sent, which the point-to-point link and the
 receive frame store guarantee.
 
-7.2 Open case: a reset during a link start
-------------------------------------------
+7.2 Resets during a link start
+------------------------------
 
-When a bridge is reset while a link start is still in progress, no rule set
-tried in the model passed. The answering bridge cannot tell a stale repeat of
-an INIT it has answered, from a far end that is already up, from a live
-repeat of a far end whose answer was lost to the reset. The three traces
-below, each two resets deep, fail one candidate rule each:
+With the old start rule of section 6, where the higher end answers only an
+INIT of its own session, the writes configuration fails once resets may fire
+during a start. Bridge 1 holds the higher MAC_SRC. Bridge 0 is reset and
+sends INIT. Bridge 1 answers, and is reset before its INIT_ACK leaves. Both bridges are then in INIT with different
+sessions, and each ignores the other's INIT for good. A power-on of one end
+at session 0 against an end in INIT leads to the same wait.
 
-* Stale INIT. A is reset and sends INIT twice. B answers the first and A goes
-  up. B is reset, and A's second INIT reaches B in INIT. If B answers it, B
-  later receives an INIT_ACK while answering. If B then goes up on A's next
-  frame, that frame belongs to the old link (ack outside the window).
-* Sessions apart. B is reset and A answers its INIT (new session). A is
-  reset before B adopts. Both are in INIT with different sessions, so a rule
-  that answers only an INIT of its own session leaves both waiting for good.
-* Live repeat. A is reset, B answers, and A's repeat is still in flight when
-  B is reset. A rule that ignores a repeat of the last INIT answered
-  leaves both in INIT for good.
+Rules 6, 8 and 9 remove it, and each part is needed (section 6).
 
-The specification must settle this case before the link control RTL is final.
-A start number kept through reset, carried in INIT and echoed in INIT_ACK,
-with the up end restarting the link when it receives an INIT_ACK that
-answers an INIT older than its current start, is the direction suggested. It
-is not yet modelled.
+* Without the session check of rule 6, bridge 1 is reset after a start and
+  answers a stale INIT of bridge 0, while bridge 0 is still up. Bridge 1 then
+  goes up on a data frame of bridge 0's old link, and its ACK of that frame
+  lies outside bridge 0's window after bridge 0 has answered bridge 1's INIT.
+* Without rule 9, one bridge can stay up on a session that the far end has
+  left by a reset, while the far end keeps answering with a new session.
+* Rule 9 acts in ANSWER on any INIT_ACK, not only one of another session.
+  After a power-on of bridge 0 and a reset of bridge 1, bridge 1 can answer
+  a stale INIT of bridge 0 while bridge 0 answers bridge 1's INIT. Both take
+  the same new session, so an INIT_ACK of another session never arrives and
+  both would repeat INIT_ACK for good.
 
 7.3 Tag pipeline
 ----------------
@@ -375,5 +399,5 @@ TB-T2    One sub-request of 64 bytes answered by two           Both completions 
          third completion to the same tag right after.
 =======  ====================================================  =============================================
 
-TB-R2 and TB-R1 exercise rules 4, 5 and 7. The open case of section 7.2 has
-no testbench case until the rule is settled.
+TB-R2 and TB-R1 exercise rules 4, 5 and 7. The traces of section 7.2 have no
+testbench case yet.

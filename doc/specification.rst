@@ -725,10 +725,11 @@ where the 25 ps PCIe input hold is the largest unknown.
 ---------------
 
 The replay model (see :doc:`protocol_models`) checks two bridges over a
-lossy, in-order channel at its smallest colliding size, with core resets at
-either end while the link is up. Its counterexamples decided the link start
-rules of :doc:`interface`, section 4.5, and each one is a testbench case
-named in that document. The decisions and their reasons are:
+lossy, in-order channel at its smallest colliding size, with core resets and
+a power-on at either end at any point, also during a link start. Its
+counterexamples decided the link start rules of :doc:`interface`, section
+4.5. The decisions, their reasons and the testbench case of each are given in
+the table below.
 
 .. list-table::
    :header-rows: 1
@@ -757,24 +758,42 @@ named in that document. The decisions and their reasons are:
      - On an idle link whose first frame after the start was lost, one end
        could never send a sequenced frame.
      - TB-R3
-   * - Only the higher MAC_SRC answers when both ends are in INIT, and only
-       an INIT of its own session
-     - A stale INIT reaching an end that had just been reset made both ends
-       answer, and neither could leave the answering state correctly.
-     - not modelled with both ends in INIT
+   * - Only the higher MAC_SRC answers when both ends are in INIT, and it
+       answers an INIT of any session
+     - When both answered, neither could leave the ANSWER state correctly.
+       When only an INIT of the bridge's own session was answered, an
+       answering end reset before its INIT_ACK arrived, or one end powered
+       on at session 0, left both ends in INIT with different sessions for
+       good.
+     - model only
+   * - The ANSWER state moves to UP only on a frame of the bridge's own
+       session
+     - An end that had answered a stale INIT went up on a frame of the far
+       end's earlier link and took an acknowledgement outside its window.
+     - model only
+   * - An INIT_ACK of another session sends an up end back to INIT, and any
+       INIT_ACK sends the lower end in ANSWER back to INIT
+     - An end could stay up on a session that the far end had left through
+       a reset, while the far end kept answering with a new one. After a power-on and a reset both ends could
+       answer with one session, and neither left the ANSWER state.
+     - model only
 
-One case is still open. When a bridge is reset while a link start is in
-progress, no rule set tried in the model passed, because the answering end
-cannot tell a stale repeat of an INIT it has answered from a live one whose
-answer was lost. The direction under study is a start number kept through
-reset, carried in INIT and echoed in INIT_ACK, with an up end restarting the
-link when it receives an INIT_ACK that answers an INIT older than its current
-start. Until it is modelled, a core reset during a link start has no
-specified outcome, and the testbench does not apply one. With the present
-design, a reset of the answering end leaves it in INIT with its stepped
-session. If the far end had adopted the INIT_ACK, it answers the next INIT
-and the link recovers. If that INIT_ACK was lost, both ends wait in INIT with
-different sessions until another core reset or power-on.
+A core reset of either end at any point, and a power-on of one end that
+lasts longer than a fabric round trip, therefore leave a pair of states from
+which the link starts again. When the answering end is reset before its
+INIT_ACK arrives, both ends are in INIT with different sessions. The higher
+end then answers the lower end's next INIT with a session that differs from
+both, and the lower end adopts it. When one end powers on at session 0 while
+the other is in INIT, the same exchange follows.
+
+A power-on clears the session, so the session that a powered-on higher end
+gives the link can equal one that it used before the power-on. If the far
+host still holds a completion for a read issued under that session, the
+completion is taken as data of a new read in the same slot. This needs a core
+reset of the powered-on end during a link start, a core reset of the far end
+before the power-on, and an old session of 1 or 2 (or a wrapped one). The
+replay model does not reach it, because its reads configuration allows one
+reset.
 
 12.2 Tag pipeline
 -----------------
