@@ -259,7 +259,7 @@ Answer session check   ANSWER goes up on a frame of   14k to 76k   ack outside t
 removed                any session                                 unacknowledged frames
 Back to INIT removed   an INIT_ACK of another start   221,860      liveness: one end up, the other
                        is ignored in UP and ANSWER                 answering for good
-No bypass              S2 uses the S1 read even       149 to 296   invariant ``no lost update`` fails
+No bypass              S2 uses the S1 read even       90 to 296    invariant ``no lost update`` fails
                        when the previous cycle wrote
                        the same slot
 =====================  =============================  ===========  ========================================
