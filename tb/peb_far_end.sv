@@ -77,6 +77,9 @@ module peb_far_end (
   bit  fail_single_reads = 0;
   bit  timed_answer      = 0;
   real answer_offset_ns  = 0.0;
+  int  lose_init_acks    = 0;
+  bit  digest_completions = 0;
+  bit  ack_timing_check  = 0;
 
   // ==========================================================================
   // Far-end protocol state
@@ -155,6 +158,19 @@ module peb_far_end (
   int      dut_session;
   int      dut_session_before;
   real     dut_ack_due_ns = -1.0;
+  real     init_ack_lost_ns = -1.0;
+  int      last_init_session = -1;
+
+  // The bridge answered an INIT from its INIT state, and frames that it had
+  // under way when it answered from the UP state may still follow
+  bit      answered_in_init;
+  bit      unanswered_reported;
+  bit      old_frames_possible;
+
+  // last beat on mac_rx of every accepted frame, and the last ACK that a
+  // control frame carried
+  real     accepted_eop_ns [int];
+  int      last_control_ack = -1;
 
   // ==========================================================================
   // Statistics
@@ -242,11 +258,37 @@ module peb_far_end (
     link_up = 0;
     dut_may_send_seq = 0;
     dut_wait_non_init = 0;
+    link_restarting = 0;
+    answered_in_init = 0;
+    old_frames_possible = 0;
     dut_unsure = 0;
     pause_new = 1;
     init_seen_ns.delete();
     restart_ns = $realtime;
     dut_ack_due_ns = -1.0;
+  endfunction
+
+  // Bridge back in INIT after an INIT_ACK of another session: a restart
+  function automatic void dut_restarts_init();
+    restart_dut_model();
+    dut_link_up = 0;
+    link_up = 0;
+    dut_may_send_seq = 0;
+    dut_wait_non_init = 0;
+    link_restarting = 0;
+    answered_in_init = 0;
+    old_frames_possible = 0;
+    init_seen_ns.delete();
+    restart_ns = $realtime;
+    dut_ack_due_ns = -1.0;
+    foreach (open_reads[key]) begin
+      if (!open_reads[key].done) begin
+        open_reads[key].abort_expected = 1;
+      end
+    end
+    mark_lossy();
+    egress_posted_lost = posted_accepted_total - egress_posted_seen;
+    last_disturb_ns = $realtime;
   endfunction
 
   // Eth reset of the bridge: frames in flight may vanish
@@ -386,6 +428,9 @@ module peb_far_end (
       piece = make_completion(FAR_ID, cfg_bridge_id, sub.fabric_tag, sub.rd.tc, attr,
                               fail_it ? STATUS_UR : STATUS_SC, cuts[i], cuts[i + 1],
                               sub.end_byte - cuts[i], ep, 1'b1);
+      if (digest_completions) begin
+        add_digest(piece, 32'h5A3C_0F1E + i);
+      end
       piece.rd = sub.rd;
       piece.sub = sub;
       piece.final_piece = i + 2 == cuts.size();
@@ -714,8 +759,16 @@ module peb_far_end (
         note("repeated INIT reaches the bridge while it answers");
         return;
       end
-      if (!dut_link_up && !(cfg_mac_src > cfg_mac_dst && int'(f.session) == dut_session)) begin
+      // In the INIT state only the higher MAC_SRC answers, whatever the session
+      if (!dut_link_up && cfg_mac_src < cfg_mac_dst) begin
         return;
+      end
+      answered_in_init = !dut_link_up;
+      unanswered_reported = 0;
+      old_frames_possible = dut_link_up;
+      dut_session_before = dut_session;
+      if (answered_in_init) begin
+        link_up_ns = $realtime;
       end
       dut_session = answer_session(dut_session, int'(f.session));
       dut_link_up = 1;
@@ -724,13 +777,14 @@ module peb_far_end (
       dut_nak_blocked = 0;
       dut_may_send_seq = 0;
       dut_wait_non_init = 1;
+      link_restarting = 1;
       restart_ns = $realtime;
       last_dut_ack = 0;
       max_sent_seq = -1;
       prev_seq = -1;
       replay_running = 0;
       sent_bodies.delete();
-        skipped.delete();
+      skipped.delete();
       ack_delivered_ns.delete();
       ack_delivered_value.delete();
       accepted_seq.delete();
@@ -761,6 +815,7 @@ module peb_far_end (
       end
       dut_session_before = dut_session;
       dut_session = int'(f.session);
+      answered_in_init = 0;
       dut_link_up = 1;
       link_up = 1;
       dut_may_send_seq = 1;
@@ -770,12 +825,27 @@ module peb_far_end (
       adopt_eop_ns = f.t_eop;
       reply_pending = 1;
       note($sformatf("INIT_ACK delivered, bridge link up in session %0d", dut_session));
-    end else if (f.flags[3] && f.flags[0] && dut_link_up && !dut_wait_non_init
-                 && int'(f.session) == dut_session) begin
+    end else if (f.flags[3] && int'(f.session) != dut_session) begin
+      // An up bridge restarts, and of two answering ends the lower one does
+      if (!dut_wait_non_init || cfg_mac_src < cfg_mac_dst) begin
+        note($sformatf("INIT_ACK of session %0d delivered, bridge of session %0d returns to INIT",
+                       f.session, dut_session));
+        dut_restarts_init();
+      end
+      return;
+    end else if (f.flags[3] && f.flags[0] && dut_link_up && !dut_wait_non_init) begin
       dut_ack_due_ns = $realtime;
+    end
+    if (dut_wait_non_init && int'(f.session) != dut_session) begin
+      if (!f.flags[0]) begin
+        exp_discards++;
+      end
+      return;
     end
     if (!f.flags[2] && !f.flags[3] && dut_wait_non_init) begin
       dut_wait_non_init = 0;
+      link_restarting = 0;
+      answered_in_init = 0;
       wait_cleared_ns = $realtime;
       dut_may_send_seq = 1;
     end
@@ -799,6 +869,7 @@ module peb_far_end (
       dut_nak_blocked = 0;
       accepted_seq.push_back(f.seq);
       accepted_ns.push_back($realtime);
+      accepted_eop_ns[f.seq] = f.t_eop;
       last_accepted_by_dut = f;
       release_tlps(f, 1);
     end else if (seq_before(f.seq, dut_expected)) begin
@@ -915,6 +986,16 @@ module peb_far_end (
       if (!init_allowed) begin
         fail("unexpected INIT from the bridge");
       end
+      last_init_session = int'(f.session);
+      if (answered_in_init && dut_wait_non_init && int'(f.session) == dut_session_before
+          && $realtime - link_up_ns > 200.0) begin
+        if (!unanswered_reported) begin
+          fail($sformatf("bridge in INIT with session %0d, the higher MAC_SRC, did not answer an INIT of session %0d",
+                         f.session, session));
+        end
+        unanswered_reported = 1;
+        return;
+      end
       // An INIT started in the cycle of the adoption still carries the old session
       if (int'(f.session) != dut_session
           && !(dut_link_up && $realtime - link_up_ns <= 200.0 && int'(f.session) == dut_session_before)) begin
@@ -935,6 +1016,15 @@ module peb_far_end (
         fail("INIT while the link is up");
       end
       return;
+    end
+    // Frames under way when the bridge answered an INIT are finished with
+    // the old session ahead of its INIT_ACK
+    if (old_frames_possible) begin
+      if (!f.flags[3] && int'(f.session) == dut_session_before) begin
+        note($sformatf("frame %0d of session %0d finished after the restart", f.seq, f.session));
+        return;
+      end
+      old_frames_possible = 0;
     end
     if (f.flags[0]) begin
       if (f.flags[3] && !dut_wait_non_init && $realtime - wait_cleared_ns > 200.0) begin
@@ -979,6 +1069,22 @@ module peb_far_end (
         void'(accepted_seq.pop_front());
         void'(accepted_ns.pop_front());
       end
+    end
+    // A control frame carries an ACK only after it has been owed for
+    // ACK_DELAY, which starts no earlier than the last beat of its frame.
+    if (ack_timing_check && f.flags == 8'h01) begin
+      int acked;
+      acked = seq_add(f.ack, 4095);
+      if (f.ack == last_control_ack) begin
+        fail($sformatf("second control frame for one owed ACK: ack %0d again", f.ack));
+      end else if (accepted_eop_ns.exists(acked)
+                   && capture_sop_ns + 0.58825 - accepted_eop_ns[acked]
+                      < cfg_ack_delay * core_period_ns) begin
+        fail($sformatf("control frame with ack %0d leaves %0.1f ns after frame %0d ended on mac_rx, ACK_DELAY is %0.1f ns",
+                       f.ack, capture_sop_ns + 0.58825 - accepted_eop_ns[acked], acked,
+                       cfg_ack_delay * core_period_ns));
+      end
+      last_control_ack = f.ack;
     end
     if (f.flags[0]) begin
       return;
@@ -1106,6 +1212,11 @@ module peb_far_end (
       drop_dut_controls--;
       f.lost = 1;
       note("far end drops a control frame of the bridge");
+    end else if (lose_init_acks > 0 && f.flags[0] && f.flags[3]) begin
+      lose_init_acks--;
+      f.inject_error = 1;
+      init_ack_lost_ns = $realtime;
+      note($sformatf("INIT_ACK of the bridge (session %0d) arrives with a bad FCS", f.session));
     end else if (bad_dut_controls > 0 && f.flags[0] && !f.flags[2] && !f.flags[3]) begin
       bad_dut_controls--;
       f.inject_error = 1;
@@ -1147,6 +1258,15 @@ module peb_far_end (
       tlp_c expected;
       logic [9:0] tag;
       int slot;
+      if (t.dw[0][23] || t.dw[0][9]) begin
+        fail($sformatf("sub-request %s has TD %0d and LN %0d, both must be 0", tlp_text(t),
+                       t.dw[0][23], t.dw[0][9]));
+        if (t.dw[0][23]) begin
+          void'(t.dw.pop_back());
+        end
+        t.dw[0][23] = 1'b0;
+        t.dw[0][9] = 1'b0;
+      end
       while (egress_subs.size() > 0) begin
         sub = egress_subs[0];
         tag = tlp_tag(t.dw[0], t.dw[1]);
@@ -1166,7 +1286,10 @@ module peb_far_end (
         fail($sformatf("sub-request %s, expected %s", tlp_text(t), tlp_text(expected)));
         return;
       end
-      if (int'(tag[9:6]) != session) begin
+      if (tag[9:6] != f.session) begin
+        fail($sformatf("sub-request tag %03h of session %0d in frame %0d of session %0d", tag,
+                       tag[9:6], f.seq, f.session));
+      end else if (int'(tag[9:6]) != session) begin
         fail($sformatf("sub-request tag %03h of session %0d, expected %0d", tag, tag[9:6], session));
       end
       slot = int'(tag[5:0]);
@@ -1253,9 +1376,9 @@ module peb_far_end (
         return;
       end
 
-      // both ends in INIT
-      if (fe_state == FE_INIT && !(cfg_mac_dst > cfg_mac_src && int'(f.session) == session)) begin
-        note("far end in INIT ignores an INIT");
+      // Both ends in INIT: the higher MAC_SRC answers, whatever the session
+      if (fe_state == FE_INIT && cfg_mac_dst < cfg_mac_src) begin
+        note($sformatf("far end in INIT ignores an INIT of session %0d", f.session));
         return;
       end
 
@@ -1309,19 +1432,31 @@ module peb_far_end (
         pause_new = 0;
         return;
       end
+
+      // An INIT_ACK of another session restarts an up far end, and of two
+      // answering ends the lower one
+      if (int'(f.session) != session) begin
+        if (fe_state == FE_UP || (fe_state == FE_ACK_WAIT && cfg_mac_dst < cfg_mac_src)) begin
+          note($sformatf("far end of session %0d restarts on an INIT_ACK of session %0d",
+                         session, f.session));
+          restart_far();
+          send_init();
+        end
+        return;
+      end
       if (ctrl) begin
         if (fe_state == FE_UP) begin
-          if (int'(f.session) != session) begin
-            fail($sformatf("repeated INIT_ACK of session %0d, link session %0d", f.session,
-                           session));
-          end else begin
-            control_queue.push_back(control_frame(8'h00));
-          end
+          control_queue.push_back(control_frame(8'h00));
         end
         return;
       end
     end
+
+    // An answering far end goes up on a good frame of its own new session
     if (fe_state == FE_ACK_WAIT) begin
+      if (int'(f.session) != session) begin
+        return;
+      end
       fe_state = FE_UP;
     end
     if (fe_state != FE_UP) begin
@@ -1365,6 +1500,18 @@ module peb_far_end (
     fe_state = FE_INIT;
     repeat_ns = $realtime;
     control_queue.push_back(init_frame());
+  endfunction
+
+  // Far end powered on: session 0, and it answers the next INIT
+  function automatic void far_power_on();
+    restart_far();
+    control_queue.delete();
+    session = 0;
+    fe_state = FE_DOWN;
+    for (int i = 0; i < 64; i++) begin
+      tag_busy[i] = 0;
+      tag_free_ns[i] = 0.0;
+    end
   endfunction
 
   function automatic bit far_up();

@@ -115,9 +115,13 @@ module peb_host (
     return rd;
   endfunction
 
-  function automatic void queue_read(read_c rd, bit front);
+  function automatic void queue_read(read_c rd, bit front, bit digest = 0, bit lightweight = 0);
     tlp_c t;
     t = make_read_tlp(rd);
+    t.dw[0][9] = lightweight;
+    if (digest) begin
+      add_digest(t, 32'h3C2D_1E0F);
+    end
     t.rd = rd;
     t.id = rd.id;
     if (front) begin
@@ -485,17 +489,25 @@ module peb_host (
       split_read(rd);
       foreach (rd.subs[i]) begin
         rd.subs[i].stamp = int'(posted_accepted);
+        rd.subs[i].lossy = link_restarting;
         egress_subs.push_back(rd.subs[i]);
+      end
+      if (link_restarting) begin
+        rd.abort_expected = 1;
       end
       if (open_reads.exists(int'({rd.requester, rd.tag}))) begin
         fail("bench reused an open host tag");
       end
       open_reads[int'({rd.requester, rd.tag})] = rd;
     end else begin
+      t.lossy = link_restarting;
       egress_passthrough.push_back(t);
       if (t.kind == KIND_MWR || t.kind == KIND_MSG) begin
         posted_accepted++;
         posted_accepted_total++;
+        if (link_restarting) begin
+          egress_posted_lost++;
+        end
       end
     end
   endfunction

@@ -62,6 +62,10 @@ package peb_tb_pkg;
   // posted TLPs seen on pcie_tx, for the completion ordering rule
   longint host_posted_seen;
 
+  // The bridge has answered an INIT and is not up again. A TLP that it takes
+  // on pcie_rx meanwhile can go out in the frame that the restart drops.
+  bit     link_restarting;
+
   function automatic void fail(string message);
     errors++;
     $display("BENCH ERROR %0.2f ns: %s", $realtime, message);
@@ -132,6 +136,10 @@ package peb_tb_pkg;
     size = dw0[5] ? 4 : 3;
     if (dw0[6]) begin
       size += tlp_length(dw0);
+    end
+    // digest
+    if (dw0[23]) begin
+      size++;
     end
     return size;
   endfunction
@@ -380,6 +388,12 @@ package peb_tb_pkg;
       t.dw.push_back(32'(seed * 32'h9E37_79B9 + i * 32'h0101_0101 + 32'(address)));
     end
     return t;
+  endfunction
+
+  // TD set and a digest DW behind the TLP, which the bridge never checks
+  function automatic void add_digest(tlp_c t, dw_t digest);
+    t.dw[0][23] = 1'b1;
+    t.dw.push_back(digest);
   endfunction
 
   function automatic tlp_c make_message(logic [15:0] requester, logic [7:0] code, int seed);

@@ -309,6 +309,20 @@ module tarragon_peb_tb;
     end
   endtask
 
+  function automatic bit both_up();
+    return u_far.far_up() && link_up && !u_far.dut_wait_non_init;
+  endfunction
+
+  task automatic wait_both_up(real limit_ns, output bit up);
+    real start;
+    start = $realtime;
+    up = both_up();
+    while (!up && $realtime - start < limit_ns) begin
+      wait_ns(10.0);
+      up = both_up();
+    end
+  endtask
+
   function automatic bit idle();
     bit host_busy;
     bit far_busy;
@@ -478,6 +492,37 @@ module tarragon_peb_tb;
     check_counters();
   endtask
 
+  // Far-end INIT at several points while four 4 KB reads are split. No
+  // sub-request of a read that the restart ended may leave after it.
+  task automatic restart_during_split();
+    bit up;
+    u_far.loop_ns = 100.0;
+    for (int position = 0; position < 8; position++) begin
+      read_c reads [4];
+      real start;
+      note($sformatf("far-end INIT %0d ns into the split of four 4 KB reads", 5 + 40 * position));
+      foreach (reads[i]) begin
+        reads[i] = u_host.new_read(64'h0070_0000 + 4096 * (4 * position + i), 1024, 4'hF, 4'hF);
+        u_host.queue_read(reads[i], 0);
+      end
+      start = $realtime;
+      while (reads[0].subs.size() == 0 && $realtime - start < 2000.0) begin
+        @(negedge core_clk);
+      end
+      wait_ns(5.0 + 40.0 * position);
+      u_far.send_init();
+      foreach (reads[i]) begin
+        wait_read(reads[i], 5000.0, "read split across a far-end INIT");
+      end
+      wait_both_up(5000.0, up);
+      if (!up) begin
+        fail("link not up 5 us after a far-end INIT during a split");
+      end
+      wait_ns(300.0);
+    end
+    u_far.loop_ns = 600.0;
+  endtask
+
   task automatic run_replay();
     u_far.replay_allowed = 1;
     u_far.timeout_is_error = 0;
@@ -529,6 +574,8 @@ module tarragon_peb_tb;
       fail("no control frame of the bridge to corrupt");
     end
     drain();
+    restart_during_split();
+    drain();
     if (exp_replays < 3) begin
       fail($sformatf("only %0d replays seen", exp_replays));
     end
@@ -566,6 +613,116 @@ module tarragon_peb_tb;
     end
   endtask
 
+  task automatic wait_read(read_c rd, real limit_ns, string name);
+    real start;
+    start = $realtime;
+    while (!rd.done && $realtime - start < limit_ns) begin
+      wait_ns(20.0);
+    end
+    if (!rd.done) begin
+      fail($sformatf("%s: read %0d not completed within %0.0f ns", name, rd.id, limit_ns));
+    end
+  endtask
+
+  // Sub-requests of reads with TD or LN set
+  task automatic reads_with_td_and_ln();
+    read_c digest_read;
+    read_c lightweight_read;
+    note("read with TD and its digest, and a read with LN set");
+    digest_read = u_host.new_read(64'h0024_0000, 8, 4'hF, 4'hF);
+    u_host.queue_read(digest_read, 0, 1, 0);
+    lightweight_read = u_host.new_read(64'h0024_1000, 8, 4'hF, 4'hF);
+    u_host.queue_read(lightweight_read, 0, 0, 1);
+    wait_read(digest_read, 3000.0, "read with TD");
+    wait_read(lightweight_read, 3000.0, "read with LN");
+  endtask
+
+  // The digest counts toward MAX_FRAME_BEATS. With mac_tx held, the four
+  // short writes and the long one with TD take 548 body bytes, one beat
+  // more than 18 allows, so the long one needs a frame of its own.
+  task automatic frame_fit_with_digest();
+    tlp_c writes [5];
+    int lengths [5] = '{7, 3, 5, 2, 104};
+    note("writes of 548 body bytes with one digest, mac_tx held");
+    u_far.tx_ready_rate = 0.0;
+    foreach (writes[i]) begin
+      writes[i] = make_write(64'h0044_8000 + 1024 * i, lengths[i], 16'h0000, 8'(i), 720 + i);
+      u_host.sendq.push_back(writes[i]);
+    end
+    add_digest(writes[4], 32'h2D1E_0F3C);
+    wait_ns(300.0);
+    u_far.tx_ready_rate = 0.919;
+    drain();
+    if (writes[3].wire_seq == writes[4].wire_seq) begin
+      fail($sformatf("write of 432 bytes with its digest sent in frame %0d with four others of 116 bytes",
+                     writes[4].wire_seq));
+    end
+  endtask
+
+  // Two TLPs of 16 bytes with their digests in one short frame: 64 bytes,
+  // the last DW being the second digest
+  task automatic short_frame_with_digests();
+    tlp_c io_read;
+    tlp_c config_read;
+    note("IORd and CfgRd with digests back to back on an idle link");
+    io_read = new();
+    io_read.kind = KIND_MSG;
+    io_read.dw.push_back(make_dw0(3'b000, 5'b00010, 1, 3'b000, 2'b00, 10'h051, 1'b0));
+    io_read.dw.push_back({4'h0, 4'hF, 8'h51, 16'h0001});
+    io_read.dw.push_back(swap32(32'h0000_1234));
+    add_digest(io_read, 32'h1E0F_3C2D);
+    config_read = new();
+    config_read.kind = KIND_MSG;
+    config_read.dw.push_back(make_dw0(3'b000, 5'b00100, 1, 3'b000, 2'b00, 10'h052, 1'b0));
+    config_read.dw.push_back({4'h0, 4'hF, 8'h52, 16'h0001});
+    config_read.dw.push_back(swap32(32'h0310_0010));
+    add_digest(config_read, 32'h0F3C_2D1E);
+    u_host.sendq.push_back(io_read);
+    u_host.sendq.push_back(config_read);
+    drain();
+  endtask
+
+  // Ingress TLPs with TD: a write followed by a plain write in one frame,
+  // and a fabric completion with its digest followed by a write
+  task automatic ingress_digests();
+    tlp_c digest_write;
+    tlp_c plain_write;
+    tlp_c behind;
+    read_c rd;
+    real start;
+    note("far-end frame with a write with TD, then a write without");
+    digest_write = make_write(64'h0034_0000, 4, 16'h0200, 8'h61, 731);
+    add_digest(digest_write, 32'h1E0F_3C2D);
+    plain_write = make_write(64'h0034_0100, 4, 16'h0200, 8'h62, 732);
+    digest_write.t_ready = $realtime;
+    plain_write.t_ready = $realtime;
+    u_far.insert_tlp(digest_write);
+    u_far.insert_tlp(plain_write);
+    wait_ns(1000.0);
+
+    note("fabric completion with TD, a far-end write behind it in one frame");
+    u_far.digest_completions = 1;
+    u_far.hold_completions = 1;
+    rd = u_host.new_read(64'h0036_0000, 16, 4'hF, 4'hF);
+    u_host.queue_read(rd, 0);
+    start = $realtime;
+    while (!(rd.subs.size() == 1 && rd.subs[0].seen) && $realtime - start < 3000.0) begin
+      wait_ns(20.0);
+    end
+    u_far.digest_completions = 0;
+    u_far.hold_completions = 0;
+    if (rd.subs.size() != 1 || !rd.subs[0].seen) begin
+      fail("read of 64 bytes not sent to the far end");
+    end else begin
+      behind = make_write(64'h0036_1000, 4, 16'h0200, 8'h63, 733);
+      u_far.release_sub(rd.subs[0]);
+      behind.t_ready = $realtime;
+      u_far.insert_tlp(behind);
+    end
+    wait_read(rd, 3000.0, "fabric completion with TD");
+    drain();
+  endtask
+
   task automatic run_oneway();
     real phase;
     phase = 10000.0;
@@ -598,6 +755,10 @@ module tarragon_peb_tb;
     end
     drain();
     exact_fit();
+    reads_with_td_and_ln();
+    frame_fit_with_digest();
+    short_frame_with_digests();
+    ingress_digests();
     if (exp_replays != 0) begin
       fail("bridge replayed during one-way traffic");
     end
@@ -1037,6 +1198,28 @@ module tarragon_peb_tb;
     u_far.release_held();
   endtask
 
+  // Two one-TLP frames from the far end about ACK_DELAY apart, egress idle.
+  // The gap is stepped across the cycle in which the control frame for the
+  // first frame is built.
+  task automatic ack_delay_race();
+    note("two far-end frames 20 to 28 core cycles apart, egress idle");
+    u_far.ack_timing_check = 1;
+    u_far.last_control_ack = -1;
+    for (int step = 0; step < 17; step++) begin
+      tlp_c first;
+      tlp_c second;
+      first = make_write(64'h0038_0000 + 128 * step, 1, 16'h0200, 8'(2 * step), 740 + 2 * step);
+      second = make_write(64'h0038_0040 + 128 * step, 1, 16'h0200, 8'(2 * step + 1),
+                          741 + 2 * step);
+      first.t_ready = $realtime;
+      second.t_ready = $realtime + (20.0 + 0.5 * step) * core_period_ns;
+      u_far.insert_tlp(first);
+      u_far.insert_tlp(second);
+      wait_ns(250.0 + 0.37 * step);
+    end
+    u_far.ack_timing_check = 0;
+  endtask
+
   task automatic run_latency();
     int sizes [3] = '{32, 64, 256};
     int payloads [2] = '{1, 2};
@@ -1068,6 +1251,7 @@ module tarragon_peb_tb;
         end
       end
     end
+    ack_delay_race();
     block_of_four_together();
     drain();
     check_counters();
@@ -1118,9 +1302,95 @@ module tarragon_peb_tb;
     drain();
   endtask
 
+  // Every fabric completion of a sub-request accepted by the bridge
+  function automatic bit sub_accepted(sub_c sub);
+    bit any;
+    any = 0;
+    foreach (sub.rd.pieces[i]) begin
+      if (sub.rd.pieces[i].sub == sub) begin
+        any = 1;
+        if (sub.rd.pieces[i].t_release < 0.0) begin
+          return 0;
+        end
+      end
+    end
+    return any;
+  endfunction
+
+  task automatic wait_sub_accepted(sub_c sub);
+    real start;
+    start = $realtime;
+    while (!sub_accepted(sub) && $realtime - start < 3000.0) begin
+      wait_ns(5.0);
+    end
+    if (!sub_accepted(sub)) begin
+      fail($sformatf("fabric completions of read %0d, sub-request %0d, not accepted within 3 us",
+                     sub.rd.id, sub.index));
+    end
+  endtask
+
+  // Posted TLPs that pass a waiting completion are counted however many
+  // there are. The second sub-request of a 512-byte read is answered at once
+  // and the first after 190 far-end writes have been sent on pcie_tx.
+  task automatic completion_after_posted_flood();
+    read_c rd;
+    real start;
+    longint posted_start;
+    note("512-byte read, 190 far-end writes pass while its first sub-request is held");
+    u_far.split_mode = 0;
+    u_far.hold_completions = 1;
+    rd = u_host.new_read(64'h0066_0000, 128, 4'hF, 4'hF);
+    rd.attr = 2'b00;
+    u_host.queue_read(rd, 0);
+    start = $realtime;
+    while (!(rd.subs.size() == 2 && rd.subs[0].seen && rd.subs[1].seen)
+           && $realtime - start < 3000.0) begin
+      wait_ns(20.0);
+    end
+    if (!(rd.subs.size() == 2 && rd.subs[0].seen && rd.subs[1].seen)) begin
+      fail("sub-requests of the 512-byte read not sent");
+      u_far.hold_completions = 0;
+      u_far.release_held();
+      return;
+    end
+    u_far.release_sub(rd.subs[1]);
+    wait_sub_accepted(rd.subs[1]);
+    posted_start = host_posted_seen;
+    for (int i = 0; i < 190; i++) begin
+      tlp_c write;
+      write = make_write(64'h0068_0000 + 64 * i, 1, 16'h0200, 8'(i), 760 + i);
+      write.t_ready = $realtime;
+      u_far.insert_tlp(write);
+    end
+    start = $realtime;
+    while (host_posted_seen - posted_start < 190 && $realtime - start < 5000.0) begin
+      wait_ns(50.0);
+    end
+    u_far.hold_completions = 0;
+    u_far.release_held();
+    wait_sub_accepted(rd.subs[0]);
+    start = $realtime;
+    while (!rd.done && $realtime - start < 1000.0) begin
+      wait_ns(10.0);
+    end
+    if (!rd.done) begin
+      fail($sformatf("read %0d not completed 1 us after its last data, %0d posted TLPs sent while it waited",
+                     rd.id, host_posted_seen - posted_start));
+      // More posted traffic lets the run go on
+      for (int i = 0; i < 80; i++) begin
+        tlp_c write;
+        write = make_write(64'h0069_0000 + 64 * i, 1, 16'h0200, 8'(i), 960 + i);
+        write.t_ready = $realtime;
+        u_far.insert_tlp(write);
+      end
+    end
+    drain();
+  endtask
+
   task automatic run_ordering();
     real start;
     reads_behind_writes();
+    completion_after_posted_flood();
     u_far.ro_pct = 30;
     u_far.split_mode = 2;
     u_far.read_pct = 20;
@@ -1193,6 +1463,69 @@ module tarragon_peb_tb;
     set_reg(REG_ACK_DELAY, 30);
     wait_ns(600.0);
     u_far.pause_new = 0;
+  endtask
+
+  // STATUS in the first APB access after a minimum core reset, taken with
+  // reads outstanding
+  task automatic status_after_core_reset();
+    logic [31:0] status;
+    u_apb.read(REG_STATUS, status);
+    if (status[11:4] == 0) begin
+      fail($sformatf("STATUS %08h shows no tags in use before the core reset", status));
+    end
+    pulse_resets(1, 0, 0);
+    u_apb.read(REG_STATUS, status);
+    note($sformatf("STATUS %08h in the first access after the core reset", status));
+    if (status[1:0] != 2'b00 || status[11:4] != 0) begin
+      fail($sformatf("STATUS %08h in the first access after a core reset: link up %0d, settings loaded %0d, %0d tags in use, expected 0, 0, 0",
+                     status, status[0], status[1], status[11:4]));
+    end
+  endtask
+
+  // Far-end restart whose INIT_ACK is lost, then a minimum core reset of
+  // the bridge 0 to 200 ns later. Both ends are then in INIT with different
+  // sessions, and the bridge as the higher end must answer.
+  task automatic reset_during_start();
+    real offsets [4] = '{0.0, 70.0, 140.0, 200.0};
+    real start;
+    bit up;
+    drain();
+    note("bridge MAC_SRC raised above the far end's");
+    u_far.pause_new = 1;
+    wait_ns(300.0);
+    set_reg(REG_MAC_SRC_HI, 32'h0000_0A33);
+    wait_ns(500.0);
+    u_far.pause_new = 0;
+    u_far.loop_ns = 200.0;
+    foreach (offsets[i]) begin
+      note($sformatf("far-end restart, INIT_ACK lost, core reset %0.0f ns later", offsets[i]));
+      u_far.lose_init_acks = 1;
+      u_far.init_ack_lost_ns = -1.0;
+      u_far.send_init();
+      start = $realtime;
+      while (u_far.init_ack_lost_ns < 0.0 && $realtime - start < 3000.0) begin
+        @(negedge eth_clk);
+      end
+      if (u_far.init_ack_lost_ns < 0.0) begin
+        fail("no INIT_ACK from the bridge after the far end's INIT");
+        u_far.lose_init_acks = 0;
+        break;
+      end
+      wait_ns(offsets[i]);
+      pulse_resets(1, 0, 0);
+      wait_both_up(5000.0, up);
+      if (!up) begin
+        fail($sformatf("link not up 5 us after a core reset %0.0f ns after the lost INIT_ACK: bridge sends INIT of session %0d, far end of %0d",
+                       offsets[i], u_far.last_init_session, session));
+        // A power-on of both ends lets the run go on
+        u_far.far_power_on();
+        pulse_resets(1, 1, 1);
+        wait_link(5000.0);
+        break;
+      end
+      wait_ns(300.0);
+    end
+    u_far.loop_ns = 600.0;
   endtask
 
   task automatic run_reset_core();
@@ -1268,7 +1601,7 @@ module tarragon_peb_tb;
     if (old_slots.size() == 0) begin
       fail("no read outstanding before the core reset");
     end
-    pulse_resets(1, 0, 0);
+    status_after_core_reset();
     wait_link(5000.0);
     wait_ns(500.0);
 
@@ -1386,6 +1719,7 @@ module tarragon_peb_tb;
         fail($sformatf("INIT_ACK timing never crossed the INIT repeat (%0d of 8 late)", late));
       end
     end
+    reset_during_start();
 
     traffic_mix(2, 32, 2, 16, 512, 3);
     wait_ns(2000.0);
@@ -1457,6 +1791,43 @@ module tarragon_peb_tb;
     check_counters();
   endtask
 
+  // Far-end INIT while six 512-byte writes arrive back to back on pcie_rx,
+  // stepped across the first write
+  task automatic restart_during_tlp();
+    bit up;
+    u_far.loop_ns = 100.0;
+    for (int position = 0; position < 8; position++) begin
+      real lead;
+      lead = 6.0 - 1.5 * position;
+      note($sformatf("far-end INIT %0.1f ns after six 512-byte writes are queued on pcie_rx", lead));
+      if (lead < 0.0) begin
+        u_far.send_init();
+        wait_ns(-lead);
+      end
+      for (int i = 0; i < 6; i++) begin
+        u_host.sendq.push_back(make_write(64'h0064_0000 + 1024 * (6 * position + i), 128,
+                                          16'h0000, 8'(i), 980 + 6 * position + i));
+      end
+      if (lead >= 0.0) begin
+        wait_ns(lead);
+        u_far.send_init();
+      end
+      wait_both_up(5000.0, up);
+      if (!up) begin
+        fail($sformatf("link not up 5 us after a far-end INIT %0.1f ns after 512-byte writes were queued",
+                       lead));
+        pulse_resets(1, 0, 0);
+        wait_link(5000.0);
+        break;
+      end
+      while (u_host.sendq.size() > 0 || u_host.current != null) begin
+        wait_ns(20.0);
+      end
+      wait_ns(200.0);
+    end
+    u_far.loop_ns = 600.0;
+  endtask
+
   task automatic run_reset_all();
     real start;
     logic [31:0] value;
@@ -1506,6 +1877,8 @@ module tarragon_peb_tb;
       pulse_resets(0, 1, 0);
       wait_ns(3000.0);
     end
+    drain();
+    restart_during_tlp();
     drain();
     counters_exact = 0;
     check_counters();
@@ -1639,7 +2012,7 @@ module tarragon_peb_tb;
     void'($value$plusargs("period_ns=%f", period));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
-    watchdog_ns = (test_name == "completions") ? 100000.0 : (test_name == "reset_core") ? 80000.0
+    watchdog_ns = (test_name == "completions") ? 100000.0 : (test_name == "reset_core") ? 120000.0
                 : 60000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     quiet = $test$plusargs("quiet");
