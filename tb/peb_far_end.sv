@@ -167,10 +167,11 @@ module peb_far_end (
   bit      unanswered_reported;
   bit      old_frames_possible;
 
-  // last beat on mac_rx of every accepted frame, and the last ACK that a
-  // control frame carried
+  // last beat on mac_rx of every accepted frame, and the ACK that the
+  // bridge's last header carried
   real     accepted_eop_ns [int];
-  int      last_control_ack = -1;
+  int      last_header_ack = -1;
+  int      old_max_sent_seq = -1;
 
   // ==========================================================================
   // Statistics
@@ -240,6 +241,8 @@ module peb_far_end (
     ack_delivered_value.delete();
     accepted_seq.delete();
     accepted_ns.delete();
+    accepted_eop_ns.delete();
+    last_header_ack = -1;
     dut_unacked_seq.delete();
     dut_unacked_beats.delete();
     ring_beats_outside = 0;
@@ -766,6 +769,7 @@ module peb_far_end (
       answered_in_init = !dut_link_up;
       unanswered_reported = 0;
       old_frames_possible = dut_link_up;
+      old_max_sent_seq = max_sent_seq;
       dut_session_before = dut_session;
       if (answered_in_init) begin
         link_up_ns = $realtime;
@@ -789,6 +793,8 @@ module peb_far_end (
       ack_delivered_value.delete();
       accepted_seq.delete();
       accepted_ns.delete();
+      accepted_eop_ns.delete();
+      last_header_ack = -1;
       dut_unacked_seq.delete();
       dut_unacked_beats.delete();
       ring_beats_outside = 0;
@@ -1022,6 +1028,10 @@ module peb_far_end (
     if (old_frames_possible) begin
       if (!f.flags[3] && int'(f.session) == dut_session_before) begin
         note($sformatf("frame %0d of session %0d finished after the restart", f.seq, f.session));
+        if (!f.flags[0] && seq_before(old_max_sent_seq, f.seq)) begin
+          old_max_sent_seq = f.seq;
+          exp_tx_frames++;
+        end
         return;
       end
       old_frames_possible = 0;
@@ -1070,22 +1080,21 @@ module peb_far_end (
         void'(accepted_ns.pop_front());
       end
     end
-    // A control frame carries an ACK only after it has been owed for
-    // ACK_DELAY, which starts no earlier than the last beat of its frame.
-    if (ack_timing_check && f.flags == 8'h01) begin
-      int acked;
-      acked = seq_add(f.ack, 4095);
-      if (f.ack == last_control_ack) begin
+    // A control frame carries an ACK only once one has been owed for
+    // ACK_DELAY. The first frame that no earlier header acknowledged made it
+    // owed, no earlier than that frame's last beat on mac_rx.
+    if (ack_timing_check && f.flags == 8'h01 && last_header_ack >= 0) begin
+      if (f.ack == last_header_ack) begin
         fail($sformatf("second control frame for one owed ACK: ack %0d again", f.ack));
-      end else if (accepted_eop_ns.exists(acked)
-                   && capture_sop_ns + 0.58825 - accepted_eop_ns[acked]
+      end else if (accepted_eop_ns.exists(last_header_ack)
+                   && capture_sop_ns + 0.58825 - accepted_eop_ns[last_header_ack]
                       < cfg_ack_delay * core_period_ns) begin
         fail($sformatf("control frame with ack %0d leaves %0.1f ns after frame %0d ended on mac_rx, ACK_DELAY is %0.1f ns",
-                       f.ack, capture_sop_ns + 0.58825 - accepted_eop_ns[acked], acked,
-                       cfg_ack_delay * core_period_ns));
+                       f.ack, capture_sop_ns + 0.58825 - accepted_eop_ns[last_header_ack],
+                       last_header_ack, cfg_ack_delay * core_period_ns));
       end
-      last_control_ack = f.ack;
     end
+    last_header_ack = f.ack;
     if (f.flags[0]) begin
       return;
     end

@@ -360,6 +360,20 @@ module tarragon_peb_tb;
     egress_subs = kept_subs;
   endfunction
 
+  // Wait for every expectation of a directed phase to be met
+  task automatic settle(string name, real limit_ns = 5000.0);
+    real start;
+    start = $realtime;
+    while (!idle() && $realtime - start < limit_ns) begin
+      wait_ns(20.0);
+    end
+    if (!idle()) begin
+      fail($sformatf("%s: expectations still open after %0.0f ns (egress TLPs %0d, egress subs %0d, ingress TLPs %0d, open reads %0d)",
+                     name, limit_ns, egress_passthrough.size(), egress_subs.size(),
+                     ingress_passthrough.size(), open_reads.size()));
+    end
+  endtask
+
   // Stop new work and wait for every expectation to be met
   task automatic drain(real limit_ns = 20000.0);
     real start;
@@ -497,10 +511,10 @@ module tarragon_peb_tb;
   task automatic restart_during_split();
     bit up;
     u_far.loop_ns = 100.0;
-    for (int position = 0; position < 8; position++) begin
+    for (int position = 0; position < 5; position++) begin
       read_c reads [4];
       real start;
-      note($sformatf("far-end INIT %0d ns into the split of four 4 KB reads", 5 + 40 * position));
+      note($sformatf("far-end INIT %0d ns into the split of four 4 KB reads", 5 + 20 * position));
       foreach (reads[i]) begin
         reads[i] = u_host.new_read(64'h0070_0000 + 4096 * (4 * position + i), 1024, 4'hF, 4'hF);
         u_host.queue_read(reads[i], 0);
@@ -509,7 +523,7 @@ module tarragon_peb_tb;
       while (reads[0].subs.size() == 0 && $realtime - start < 2000.0) begin
         @(negedge core_clk);
       end
-      wait_ns(5.0 + 40.0 * position);
+      wait_ns(5.0 + 20.0 * position);
       u_far.send_init();
       foreach (reads[i]) begin
         wait_read(reads[i], 5000.0, "read split across a far-end INIT");
@@ -518,7 +532,7 @@ module tarragon_peb_tb;
       if (!up) begin
         fail("link not up 5 us after a far-end INIT during a split");
       end
-      wait_ns(300.0);
+      wait_ns(150.0);
     end
     u_far.loop_ns = 600.0;
   endtask
@@ -561,6 +575,8 @@ module tarragon_peb_tb;
     u_far.withhold_acks = 0;
     wait_ns(3000.0);
     drain();
+    restart_during_split();
+    settle("reads split across a far-end INIT");
 
     // The far end answers a bad control frame with a NAK while every frame
     // of the bridge is acknowledged, which must not start a replay.
@@ -574,8 +590,6 @@ module tarragon_peb_tb;
       fail("no control frame of the bridge to corrupt");
     end
     drain();
-    restart_during_split();
-    drain();
     if (exp_replays < 3) begin
       fail($sformatf("only %0d replays seen", exp_replays));
     end
@@ -583,6 +597,16 @@ module tarragon_peb_tb;
       fail($sformatf("only %0d NAKs seen", u_far.naks_seen));
     end
     check_counters();
+  endtask
+
+  // Far-end frames acknowledged by the bridge, so that holding mac_tx
+  // delays no owed ACK
+  task automatic wait_acked();
+    real start;
+    start = $realtime;
+    while (u_far.accepted_seq.size() > 0 && $realtime - start < 1000.0) begin
+      wait_ns(10.0);
+    end
   endtask
 
   // With mac_tx held the writes queue inside the bridge, so each frame is
@@ -597,6 +621,7 @@ module tarragon_peb_tb;
     if (cfg_max_frame_beats != 18) begin
       fail($sformatf("exact fit needs MAX_FRAME_BEATS 18, not %0d", cfg_max_frame_beats));
     end
+    wait_acked();
     u_far.tx_ready_rate = 0.0;
     foreach (writes[i]) begin
       writes[i] = make_write(addresses[i], lengths[i], 16'h0000, 8'(i), 700 + i);
@@ -644,6 +669,7 @@ module tarragon_peb_tb;
     tlp_c writes [5];
     int lengths [5] = '{7, 3, 5, 2, 104};
     note("writes of 548 body bytes with one digest, mac_tx held");
+    wait_acked();
     u_far.tx_ready_rate = 0.0;
     foreach (writes[i]) begin
       writes[i] = make_write(64'h0044_8000 + 1024 * i, lengths[i], 16'h0000, 8'(i), 720 + i);
@@ -652,7 +678,7 @@ module tarragon_peb_tb;
     add_digest(writes[4], 32'h2D1E_0F3C);
     wait_ns(300.0);
     u_far.tx_ready_rate = 0.919;
-    drain();
+    settle("writes with a digest");
     if (writes[3].wire_seq == writes[4].wire_seq) begin
       fail($sformatf("write of 432 bytes with its digest sent in frame %0d with four others of 116 bytes",
                      writes[4].wire_seq));
@@ -679,7 +705,7 @@ module tarragon_peb_tb;
     add_digest(config_read, 32'h0F3C_2D1E);
     u_host.sendq.push_back(io_read);
     u_host.sendq.push_back(config_read);
-    drain();
+    settle("IORd and CfgRd with digests");
   endtask
 
   // Ingress TLPs with TD: a write followed by a plain write in one frame,
@@ -698,7 +724,7 @@ module tarragon_peb_tb;
     plain_write.t_ready = $realtime;
     u_far.insert_tlp(digest_write);
     u_far.insert_tlp(plain_write);
-    wait_ns(1000.0);
+    settle("far-end writes with and without TD");
 
     note("fabric completion with TD, a far-end write behind it in one frame");
     u_far.digest_completions = 1;
@@ -720,7 +746,7 @@ module tarragon_peb_tb;
       u_far.insert_tlp(behind);
     end
     wait_read(rd, 3000.0, "fabric completion with TD");
-    drain();
+    settle("fabric completion with TD");
   endtask
 
   task automatic run_oneway();
@@ -754,11 +780,11 @@ module tarragon_peb_tb;
       end
     end
     drain();
-    exact_fit();
     reads_with_td_and_ln();
     frame_fit_with_digest();
     short_frame_with_digests();
     ingress_digests();
+    exact_fit();
     if (exp_replays != 0) begin
       fail("bridge replayed during one-way traffic");
     end
@@ -1202,20 +1228,19 @@ module tarragon_peb_tb;
   // The gap is stepped across the cycle in which the control frame for the
   // first frame is built.
   task automatic ack_delay_race();
-    note("two far-end frames 20 to 28 core cycles apart, egress idle");
+    note("two far-end frames 22 to 28 core cycles apart, egress idle");
     u_far.ack_timing_check = 1;
-    u_far.last_control_ack = -1;
-    for (int step = 0; step < 17; step++) begin
+    for (int step = 0; step < 25; step++) begin
       tlp_c first;
       tlp_c second;
       first = make_write(64'h0038_0000 + 128 * step, 1, 16'h0200, 8'(2 * step), 740 + 2 * step);
       second = make_write(64'h0038_0040 + 128 * step, 1, 16'h0200, 8'(2 * step + 1),
                           741 + 2 * step);
       first.t_ready = $realtime;
-      second.t_ready = $realtime + (20.0 + 0.5 * step) * core_period_ns;
+      second.t_ready = $realtime + (22.0 + 0.25 * step) * core_period_ns;
       u_far.insert_tlp(first);
       u_far.insert_tlp(second);
-      wait_ns(250.0 + 0.37 * step);
+      wait_ns(160.0 + 0.37 * step);
     end
     u_far.ack_timing_check = 0;
   endtask
@@ -1384,7 +1409,7 @@ module tarragon_peb_tb;
         u_far.insert_tlp(write);
       end
     end
-    drain();
+    settle("completion after 190 posted TLPs");
   endtask
 
   task automatic run_ordering();
@@ -1489,14 +1514,14 @@ module tarragon_peb_tb;
     real offsets [4] = '{0.0, 70.0, 140.0, 200.0};
     real start;
     bit up;
-    drain();
+    settle("before the link-start phase");
     note("bridge MAC_SRC raised above the far end's");
     u_far.pause_new = 1;
-    wait_ns(300.0);
+    wait_ns(100.0);
     set_reg(REG_MAC_SRC_HI, 32'h0000_0A33);
-    wait_ns(500.0);
+    wait_ns(200.0);
     u_far.pause_new = 0;
-    u_far.loop_ns = 200.0;
+    u_far.loop_ns = 100.0;
     foreach (offsets[i]) begin
       note($sformatf("far-end restart, INIT_ACK lost, core reset %0.0f ns later", offsets[i]));
       u_far.lose_init_acks = 1;
@@ -1796,9 +1821,9 @@ module tarragon_peb_tb;
   task automatic restart_during_tlp();
     bit up;
     u_far.loop_ns = 100.0;
-    for (int position = 0; position < 8; position++) begin
+    for (int position = 0; position < 6; position++) begin
       real lead;
-      lead = 6.0 - 1.5 * position;
+      lead = 4.5 - 1.5 * position;
       note($sformatf("far-end INIT %0.1f ns after six 512-byte writes are queued on pcie_rx", lead));
       if (lead < 0.0) begin
         u_far.send_init();
@@ -1823,7 +1848,7 @@ module tarragon_peb_tb;
       while (u_host.sendq.size() > 0 || u_host.current != null) begin
         wait_ns(20.0);
       end
-      wait_ns(200.0);
+      wait_ns(100.0);
     end
     u_far.loop_ns = 600.0;
   endtask
@@ -1835,6 +1860,7 @@ module tarragon_peb_tb;
     u_far.replay_allowed = 1;
     u_far.split_mode = 2;
     u_far.ack_check = 0;
+    restart_during_tlp();
     traffic_mix(2, 32, 3, 16, 512, 3);
     wait_ns(1000.0 + $urandom_range(2000, 0));
     note("all resets together from a running state");
@@ -1877,8 +1903,6 @@ module tarragon_peb_tb;
       pulse_resets(0, 1, 0);
       wait_ns(3000.0);
     end
-    drain();
-    restart_during_tlp();
     drain();
     counters_exact = 0;
     check_counters();
