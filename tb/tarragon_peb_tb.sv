@@ -706,6 +706,8 @@ module tarragon_peb_tb;
     u_host.sendq.push_back(io_read);
     u_host.sendq.push_back(config_read);
     settle("IORd and CfgRd with digests");
+    note($sformatf("IORd and CfgRd sent in frames %0d and %0d", io_read.wire_seq,
+                   config_read.wire_seq));
   endtask
 
   // Ingress TLPs with TD: a write followed by a plain write in one frame,
