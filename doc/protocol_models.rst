@@ -388,6 +388,11 @@ TB-R4    Issue a read from A (slot k, session s). Reset A's    A accepts the new
          core. Complete the link start (session s+1). Issue    drops the old one (CNT_UNKNOWN_TAG + 1). A's
          a new read that takes slot k. Return the old          host sees correct data for the new read
          completion (tag {s, k}) first, then the new one.
+TB-R5    With A's MAC_SRC above the far end's and the link     The far end is in INIT with session s and A
+         up, let the far end send INIT (session s). A          in INIT with its new session. A answers the
+         answers with a new session and its INIT_ACK is        far end's next INIT of session s, the far end
+         lost (bad FCS). Reset A's core for 22 core cycles     adopts, and the link is up again within 5 us,
+         0, 70, 140 and 200 ns after the loss.                 at every offset
 TB-T1    Read split into two sub-requests. Answer the first    The sibling slot is freed only after its last
          with Unsupported Request. Return the second           unit is written. A new read reusing the slot at
          sub-request's last completion and, in the next        once returns its own data, never the old bytes.
@@ -399,5 +404,6 @@ TB-T2    One sub-request of 64 bytes answered by two           Both completions 
          third completion to the same tag right after.
 =======  ====================================================  =============================================
 
-TB-R2 and TB-R1 exercise rules 4, 5 and 7. The traces of section 7.2 have no
+TB-R2 and TB-R1 exercise rules 4, 5 and 7, and TB-R5 the answer to an INIT
+of another session in the INIT state. The traces of section 7.2 have no
 testbench case yet.

@@ -773,7 +773,7 @@ the table below.
        answering end reset before its INIT_ACK arrived, or one end powered
        on at session 0, left both ends in INIT with different sessions for
        good.
-     - model only
+     - TB-R5
    * - The ANSWER state moves to UP only on a frame of the bridge's own
        session
      - An end that had answered a stale INIT went up on a frame of the far

@@ -831,9 +831,15 @@ module peb_far_end (
       adopt_eop_ns = f.t_eop;
       reply_pending = 1;
       note($sformatf("INIT_ACK delivered, bridge link up in session %0d", dut_session));
+    end else if (f.flags[3] && dut_wait_non_init && cfg_mac_src < cfg_mac_dst) begin
+      // Of two answering ends the lower one returns to INIT on any INIT_ACK
+      note($sformatf("INIT_ACK of session %0d delivered, answering bridge of session %0d returns to INIT",
+                     f.session, dut_session));
+      dut_restarts_init();
+      return;
     end else if (f.flags[3] && int'(f.session) != dut_session) begin
-      // An up bridge restarts, and of two answering ends the lower one does
-      if (!dut_wait_non_init || cfg_mac_src < cfg_mac_dst) begin
+      // An up bridge restarts, and the higher answering end ignores it
+      if (!dut_wait_non_init) begin
         note($sformatf("INIT_ACK of session %0d delivered, bridge of session %0d returns to INIT",
                        f.session, dut_session));
         dut_restarts_init();
@@ -1442,10 +1448,17 @@ module peb_far_end (
         return;
       end
 
-      // An INIT_ACK of another session restarts an up far end, and of two
-      // answering ends the lower one
+      // Of two answering ends the lower one returns to INIT on any INIT_ACK,
+      // and an INIT_ACK of another session restarts an up far end
+      if (fe_state == FE_ACK_WAIT && cfg_mac_dst < cfg_mac_src) begin
+        note($sformatf("answering far end of session %0d restarts on an INIT_ACK of session %0d",
+                       session, f.session));
+        restart_far();
+        send_init();
+        return;
+      end
       if (int'(f.session) != session) begin
-        if (fe_state == FE_UP || (fe_state == FE_ACK_WAIT && cfg_mac_dst < cfg_mac_src)) begin
+        if (fe_state == FE_UP) begin
           note($sformatf("far end of session %0d restarts on an INIT_ACK of session %0d",
                          session, f.session));
           restart_far();
