@@ -645,7 +645,9 @@ at one core cycle, so they read as a consistent set. An event in the cycle of
 the copy is counted in that snapshot or the next, never lost. The counter
 registers read 0 after an APB reset until the next snapshot. STATUS is
 refreshed continuously through a handshake of its own, about every five
-apb_clk cycles, and lags the core by that much.
+apb_clk cycles, and lags the core by that much. A core reset clears link up,
+settings loaded and tags in use in STATUS within four apb_clk cycles of
+core_rst_n falling, and the session field keeps its value.
 
 ==============================
 7. Meeting points

@@ -306,8 +306,10 @@ module peb_apb_regs (
     end
   end
 
+  // Link up, loaded and tags in use clear on a core reset
   peb_capture_sync #(
-    .WIDTH (14)
+    .WIDTH               (14),
+    .SOURCE_RESET_CLEARS (14'h03FF)
   ) u_status_sync (
     .src_clk   (core_clk),
     .src_reset (core_reset),

@@ -2,7 +2,8 @@
 // peb_capture_sync.sv : destination-requested capture of a source bus
 // ============================================================================
 module peb_capture_sync #(
-  parameter int WIDTH = 32
+  parameter int               WIDTH               = 32,
+  parameter logic [WIDTH-1:0] SOURCE_RESET_CLEARS = '0
 ) (
   input  logic             src_clk,
   input  logic             src_reset,
@@ -41,6 +42,9 @@ module peb_capture_sync #(
   // A source reset withdraws the request. The source then captures again
   // only after it has seen the request low, so holding cannot change under
   // a copy made from an acknowledge that was raised before the reset.
+  // The bits in SOURCE_RESET_CLEARS are cleared for as long as the source
+  // reset is seen, overriding a copy made in the same cycle, so they never
+  // show a value from before the reset once the reset has been seen.
   always_ff @(posedge dst_clk) begin
     if (dst_reset) begin
       request   <= 1'b0;
@@ -56,6 +60,14 @@ module peb_capture_sync #(
         request <= 1'b0;
       end else if (~request & ~acknowledge_seen & capture) begin
         request <= 1'b1;
+      end
+
+      if (src_reset_seen) begin
+        for (int i = 0; i < WIDTH; i++) begin
+          if (SOURCE_RESET_CLEARS[i]) begin
+            dst_value[i] <= 1'b0;
+          end
+        end
       end
     end
   end

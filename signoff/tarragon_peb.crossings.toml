@@ -19,7 +19,7 @@ reason = "each reset input is asynchronous at the pin and enters the three-stage
 scheme = "reset"
 from   = ["u_core_reset_sync.chain[2]", "u_eth_reset_sync.chain[2]", "u_apb_reset_sync.chain[2]"]
 modes  = ["func"]
-reason = "a synchronised domain reset reaches another domain only through a two-flop synchroniser, which clears the far side of a FIFO, withdraws a capture handshake or clears the session"
+reason = "a synchronised domain reset reaches another domain only through a two-flop synchroniser, which clears the far side of a FIFO, withdraws a capture handshake, clears the core-reset bits of the STATUS copy or clears the session"
 
 # FIFO reset echoes
 [[crossing]]
