@@ -31,7 +31,7 @@ OPENROAD := PNR_DIR=$(CURDIR)/$(BUILD) THREADS=$(THREADS) OUTLINE=$(OUTLINE) \
 
 SYNTH_RESULT := $(BUILD)/synth/results/asap7/tarragon_peb/base
 
-.PHONY: all synth floorplan place cts route eco final signoff scan-shift flow-ci early check-floorplan picture picture-routed model test ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final signoff scan-shift flow-ci early check-floorplan picture picture-routed model formal test ci clean FORCE
 all: place check-floorplan
 
 # ----------------------------------------------------------------------------
@@ -198,6 +198,10 @@ signoff: $(BUILD)/6_final.odb
 model:
 	bash model/murphi/run.sh
 	bash model/murphi/run.sh --faults
+
+# The frame store clear proof takes minutes and runs outside CI.
+formal:
+	bash tests/formal/run.sh
 
 test:
 	python3 -m pytest -q tests

@@ -179,9 +179,11 @@ To keep the streams whole, the core side of each FIFO is cleared at a frame
 boundary. The transmit side drops the rest of a frame cut by the reset and
 resumes with the next header beat. The receive side finishes reading a frame
 that was already committed, because TLPs of that frame may already be on
-pcie_tx. A frame cut on mac_tx or mac_rx by the eth reset itself is left
-unfinished at the port, so the MAC client must be reset with it. The eth
-domain holds no settings.
+pcie_tx. Its read side then stays cleared until the cleared frame counts
+have reached it through their own synchronizers, so a count from before the
+reset is never taken for a new frame. A frame cut on mac_tx or mac_rx by the
+eth reset itself is left unfinished at the port, so the MAC client must be
+reset with it. The eth domain holds no settings.
 
 An APB reset alone returns the register file to its reset values, and these
 values are sent to the core as if they had been written. The core counters
@@ -812,15 +814,19 @@ The link and read path designs settled these further points, which
 13. Verification
 ==============================
 
-A Python reference model follows this specification. The replay protocol
-and the per-tag completion pipeline are model-checked in Murphi, and each
-counterexample becomes a testbench case (see :doc:`protocol_models`). The self-checking top-level testbench is
-written from this specification and :doc:`interface` by someone other than
-the RTL's author. It acts as the far-end bridge and the remote memory, paces
-its MAC at the line rate of section 11.1, and acknowledges over a 600 ns round
-trip. The workload run prints ``FIGURE egress_util_pct``, the share of the
-steady window's eth_clk cycles with mac_tx_ready high in which mac_tx moves a
-beat (PCIe always offering), and ``FIGURE ingress_util_pct``, the share of
-cycles with mac_rx_valid high in which mac_rx is accepted (PCIe always ready).
-Both must reach 99%. It also prints the replay ring's high-water mark and
-gives the activity for power.
+A Python reference model follows this specification. The replay protocol and
+the per-tag completion pipeline are model-checked in Murphi, and each
+counterexample becomes a testbench case (see :doc:`protocol_models`). The
+clear handshake of the receive frame store is proven with SymbiYosys while
+every synchronizer of the store may deliver up to two cycles late, each on its
+own, and eth resets of the minimum length or longer come at any time. The
+self-checking top-level testbench is written from this specification and
+:doc:`interface` by someone other than the RTL's author. It acts as the
+far-end bridge and the remote memory, paces its MAC at the line rate of
+section 11.1, and acknowledges over a 600 ns round trip. The workload run
+prints ``FIGURE egress_util_pct``, the share of the steady window's eth_clk
+cycles with mac_tx_ready high in which mac_tx moves a beat (PCIe always
+offering), and ``FIGURE ingress_util_pct``, the share of cycles with
+mac_rx_valid high in which mac_rx is accepted (PCIe always ready). Both must
+reach 99%. It also prints the replay ring's high-water mark and gives the
+activity for power.

@@ -239,11 +239,21 @@ module peb_frame_store #(
   // clear, because the frame receiver cannot recover from a frame cut short.
   // Its beats stay in storage, since the write side is held until the answer.
   // The answer also waits for the output register, which may hold the eop.
+  // Once the request falls, the answer and so the read clear are held until
+  // both counts read 0. The counts cross in synchronizers of their own and
+  // can arrive later than the request, and the write side keeps them at 0
+  // until it sees the answer fall.
+  logic counts_cleared;
+
+  assign counts_cleared = (frames_gray_at_rd == '0) & (bad_gray_at_rd == '0);
+
   always_ff @(posedge rd_clk) begin
     if (rd_reset_local) begin
       clear_done <= clear_request_seen;
+    end else if (clear_request_seen) begin
+      clear_done <= clear_done | (~rd_in_frame & ~rd_valid);
     end else begin
-      clear_done <= clear_request_seen & (clear_done | (~rd_in_frame & ~rd_valid));
+      clear_done <= clear_done & ~counts_cleared;
     end
   end
 

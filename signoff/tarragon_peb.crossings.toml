@@ -57,7 +57,7 @@ reason = "Gray-coded committed frame count, bad frame count and read pointer, ea
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_frame_store.clear_request", "u_frame_store.clear_done"]
-reason = "request and acknowledge handshake of the eth-side clear, each level through a two-flop synchroniser"
+reason = "request and acknowledge handshake of the eth-side clear, each level through a two-flop synchroniser; after the request falls the read side keeps its clear until the cleared frame and bad counts read 0 through their own synchronisers, so no margin rests on the request arriving after the counts"
 
 # Scan chain ends
 [[crossing]]

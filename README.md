@@ -100,7 +100,8 @@ with their figures in `signoff/pending`.
 The project needs the installed `signoff` command (its sign-off; only
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts at
 `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, Verilator 5,
-Icarus Verilog, Python 3 with pytest, and rumur for `make model`.
+Icarus Verilog, Python 3 with pytest, rumur for `make model`, and SymbiYosys
+with Z3 for `make formal`.
 
 ## Use
 
@@ -117,6 +118,7 @@ Icarus Verilog, Python 3 with pytest, and rumur for `make model`.
 | `make picture`, `make picture-routed` | the placement and routing pictures above |
 | `make model` | the Murphi models, and their planted faults (outside CI) |
 | `make test` | model tests and the four-state X-check |
+| `make formal` | the proof of the frame store clear against synchronizer delays (outside CI) |
 
 `build/` holds every result and is not committed.
 
@@ -127,7 +129,7 @@ Icarus Verilog, Python 3 with pytest, and rumur for `make model`.
 | `rtl/` | SystemVerilog, one module per file, top `tarragon_peb` |
 | `tb/` | self-checking top-level testbench and the SRAM models |
 | `model/` | Python reference model and the Murphi protocol models |
-| `tests/` | model tests and the X-check |
+| `tests/` | model tests, the X-check and the formal proof of the frame store clear |
 | `constraints/` | SDC for the modes func and shift, and for the flow |
 | `flow/` | synthesis settings and one Tcl script per stage |
 | `scripts/` | floorplan and scan check, hold, clock and SLVT reports, scan shift simulation, GDS writer, CI and sign-off drivers, placement picture |
