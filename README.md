@@ -94,6 +94,7 @@ with their figures in `signoff/pending`.
 | Mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), control 85.0% (17 of 20) | r17, `make signoff` at 1f3b04f |
 | Coverage, lines and branches | 90% each | 99.0% and 98.7% | r17, `make signoff` at 1f3b04f |
 | Protocol models (replay, tag pipeline) | no error, no deadlock | pass, 2.3 M and 0.1 M states | `make model` at 6f5aef7 |
+| Frame store clear against synchronizer delays | proven, covers reached | pass, prove 201 s, cover 255 s | `make formal` at 11c1493 |
 
 ## Tools
 
