@@ -100,13 +100,15 @@ failing under it.
 | Mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), control 85.0% (17 of 20) | r17, `make signoff` at 1f3b04f |
 | Coverage, lines and branches | 90% each | 99.0% and 98.7% | r17, `make signoff` at 1f3b04f |
 | Protocol models (replay, tag pipeline) | no error, no deadlock | pass, 2.3 M and 0.1 M states | `make model` at 6f5aef7 |
+| Frame store clear against synchronizer delays | proven, covers reached | pass, prove 201 s, cover 255 s | `make formal` at 11c1493 |
 
 ## Tools
 
 The project needs the installed `signoff` command (its sign-off; only
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts at
 `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, Verilator 5,
-Icarus Verilog, Python 3 with pytest, and rumur for `make model`.
+Icarus Verilog, Python 3 with pytest, rumur for `make model`, and SymbiYosys
+with Z3 for `make formal`.
 
 ## Use
 
@@ -123,6 +125,7 @@ Icarus Verilog, Python 3 with pytest, and rumur for `make model`.
 | `make picture`, `make picture-routed` | the placement and routing pictures above |
 | `make model` | the Murphi models, and their planted faults (outside CI) |
 | `make test` | model tests and the four-state X-check |
+| `make formal` | the proof of the frame store clear against synchronizer delays (outside CI) |
 
 `build/` holds every result and is not committed. `make final` writes the
 GDS, the final netlist and the SPEF of the kit's one extraction model. No
@@ -136,7 +139,7 @@ per-corner SPEF and the SDC views (integration notes, section 6).
 | `rtl/` | SystemVerilog, one module per file, top `tarragon_peb` |
 | `tb/` | self-checking top-level testbench and the SRAM models |
 | `model/` | Python reference model and the Murphi protocol models |
-| `tests/` | model tests and the X-check |
+| `tests/` | model tests, the X-check and the formal proof of the frame store clear |
 | `constraints/` | SDC for the modes func and shift, and for the flow |
 | `flow/` | synthesis settings and one Tcl script per stage |
 | `scripts/` | floorplan and scan check, hold, clock and SLVT reports, scan shift simulation, GDS writer, CI and sign-off drivers with their open-item judge, placement picture |
