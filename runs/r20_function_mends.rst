@@ -1,0 +1,42 @@
+=====================================================================
+r20: the RTL with the function mends, through the clock trees
+=====================================================================
+
+Scope
+=====
+
+r20 runs the committed flow from synthesis on commit 70106c9, whose RTL
+mends ten function faults found at the ports (TLP digests in the splitter,
+the frame builder, the frame receiver and the reorder unit; the ACK timer;
+STATUS after a core reset; sub-requests and an unsent frame at a link
+restart; a pcie_rx TLP cut by a restart; the posted stamp of a waiting
+completion; the frame store's clear handshake; the link start after a core
+reset during a start). The flow's scripts are those of r19 (4936eb2 for
+the stages after the trees), at eight threads. The question is whether the
+mends cost timing or area before the block is routed again.
+
+Placement and trees
+===================
+
+.. code-block:: text
+
+   Stage     core_clk WNS  eth_clk WNS  TNS (ps)   Hold SS / FF   Other
+   synthesis      n/a          n/a          n/a      n/a          127,036 cells, 30,074 um2 with the SRAMs
+   3_dpl          -0.5        +373.5        -0.5     +16.2 / -1.1   33,688 um2
+   4_cts          -1.3        +157.3        -2.8     +14.8 / -0.9   10,125 hold buffers, 35,519 um2
+
+r16 (synthesis 34d6a34, 126,111 cells) stood at -0.3 / +360.8 ps after
+detailed placement and at -0.0 / +197.8 ps after the trees and their repair,
+with 10,892 hold buffers and 35,432 um2. The mends add 925 cells at
+synthesis and 87 um2 after the trees, and the setup bar at placement (-44
+ps) is met. The eth_clk figure after the trees is 40 ps below r16's, still
+with 157 ps of margin. The hold misses at FF after the trees (-0.9 ps, in
+core_clk and scan_clk) are left to the repair at global route, as in every
+run since r16.
+
+Not done
+========
+
+The global routes and their repair, the detailed route, the final stages
+and the whole sign-off of this RTL have not run yet, so every sign-off
+figure of the README is still that of r17 and r18 on the earlier RTL.

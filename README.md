@@ -63,6 +63,22 @@ FF and 39 pins over the slew limit in the flow's view, with one
 scan_out path at -169.8 ps; its detailed route left 26 violations, five
 of them shorts. No sign-off has run on it (`runs/r19_port_clocks.rst`).
 
+The RTL has changed since the layouts above, which are of synthesis
+34d6a34. Commit 70106c9 mends ten function faults: the digest (TD) of a TLP
+in the read splitter, the frame builder and the frame receiver; the ACK
+timer; STATUS in the first accesses after a core reset; sub-requests and an
+unsent frame at a link restart; a pcie_rx TLP cut by a restart; completions
+held once 128 or more posted TLPs had passed them; the frame store's clear
+handshake; and a link start that a core reset during a start could hang for
+good. The testbench has a test for each fault that shows at the ports, and
+each of them failed on the earlier RTL; the clear handshake has a formal
+proof, and the replay model covers core resets and a power-on during a link
+start. This RTL is not on a routed layout yet, and no sign-off has run on
+it. Run r20 of this RTL, the flow as committed, stands after its clock
+trees and their repair at core_clk -1.3 ps and eth_clk +157.3 ps at SS
+(r16, the same stages on 34d6a34: -0.0 and +197.8 ps), hold -0.9 ps at FF,
+35,519 um2 of cells (`runs/r20_function_mends.rst`).
+
 The block is about three times its planned instance count (161,747
 without fillers, against about 50,000: flop storage of 256-bit beats).
 The design is flat, so flat timing across a hierarchy does not apply.
@@ -93,14 +109,14 @@ failing under it.
 | Routing on M1 to M7 | no violation, no open, no short | r17: 63,909 markers (minimum area and corner spacing, from the patches that the swap stage's extraction dropped), no short, no open net (open); r18 keeps the patches, its routing check not run to the end | r17, `make signoff` at 1f3b04f; r18 |
 | DRC, LVS | clean | r17: DRC 54,913 markers in 180 of 900 windows, LVS 21 M2 shapes missing from the GDS; r18: DRC 0 violations of the 258 judged rules in 180 windows, LVS passes (no short, no open net of 155,257) | r17, `make signoff` at 1f3b04f; r18 (`signoff run --only drc,lvs` at 06fea4d) |
 | IR drop, power | 3%; at TT on the bench workload | 1.13% (7.9 mV); 87.3 mW (SRAMs 40.3 mW, clock 14.6 mW) | r17, `make signoff` at 1f3b04f |
-| Egress line rate (`bench_egress_util_pct`) | at least 99% | 99.97% | r17, `make signoff` at 1f3b04f |
-| Ingress line rate (`bench_ingress_util_pct`) | at least 99% | 99.54% | r17, `make signoff` at 1f3b04f |
-| Completion latency, last reorder write to pcie_tx | at most 10 core cycles | 8.6 to 9.3 cycles | r17, `make signoff` at 1f3b04f |
-| Testbench runs | all pass | 18 of 18 items pass | r17, `make signoff` at 1f3b04f |
-| Mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), control 85.0% (17 of 20) | r17, `make signoff` at 1f3b04f |
-| Coverage, lines and branches | 90% each | 99.0% and 98.7% | r17, `make signoff` at 1f3b04f |
-| Protocol models (replay, tag pipeline) | no error, no deadlock | pass, 2.3 M and 0.1 M states | `make model` at 6f5aef7 |
-| Frame store clear against synchronizer delays | proven, covers reached | pass, prove 201 s, cover 255 s | `make formal` at 11c1493 |
+| Egress line rate (`bench_egress_util_pct`) | at least 99% | 99.99% | `.ci/run` on a clean checkout of 70106c9 |
+| Ingress line rate (`bench_ingress_util_pct`) | at least 99% | 99.71% | `.ci/run` on a clean checkout of 70106c9 |
+| Completion latency, last reorder write to pcie_tx | at most 10 core cycles | 8.6 to 9.3 cycles | `.ci/run` on a clean checkout of 70106c9 |
+| Testbench runs | all pass | 18 of 18 items pass on the present RTL, whose new tests failed on the earlier RTL | `.ci/run` on a clean checkout of 70106c9 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), control 85.0% (17 of 20) | `.ci/run` on a clean checkout of 70106c9 |
+| Coverage, lines and branches | 90% each | 99.0% and 98.8% | `.ci/run` on a clean checkout of 70106c9 |
+| Protocol models (replay, tag pipeline) | no error, no deadlock | pass: replay 1.63 M states with writes, 1.39 M with reads, tag pipeline 0.10 M; each of the six planted faults gives a counterexample | `make model` at 70106c9 |
+| Frame store clear against synchronizer delays | proven, covers reached | pass, prove 279 s, cover 236 s; the same proof fails on the earlier RTL | `make formal` at 70106c9 |
 
 ## Tools
 
