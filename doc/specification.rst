@@ -851,6 +851,12 @@ counterexample becomes a testbench case (see :doc:`protocol_models`). The
 clear handshake of the receive frame store is proven with SymbiYosys while
 every synchronizer of the store may deliver up to two cycles late, each on its
 own, and eth resets of the minimum length or longer come at any time. The
+proof uses one clock for both sides, so the crossing's asynchrony enters
+only through the synchronizer delays, and a store of 4 slots of at most 2
+beats. It fails with eth resets of 8 cycles: a reset that starts while the
+write side still sees the answer to the previous clear can clear a frame
+committed after it, so the minimum eth reset of section 3.3 is what the
+handshake relies on. The
 self-checking top-level testbench is written from this specification and
 :doc:`interface` by someone other than the RTL's author. It acts as the
 far-end bridge and the remote memory, paces its MAC at the line rate of
@@ -861,3 +867,12 @@ offering), and ``FIGURE ingress_util_pct``, the share of cycles with
 mac_rx_valid high in which mac_rx is accepted (PCIe always ready). Both must
 reach 99%. It also prints the replay ring's high-water mark and gives the
 activity for power.
+
+The testbench reaches some cases only in part. The link start after a core
+reset during a start (case TB-R5) is run with the bridge as the higher end
+only. The ACK race of interface 4.3 and the restart during a pcie_rx TLP
+fall in windows of a few ns, which the runs hit at a few positions at the
+nominal clock periods. A TLP taken on pcie_rx between the bridge's answer
+to an INIT and its return to UP may travel in a frame that interface 4.5
+lets the restart drop, so the testbench lets such TLPs go missing without
+checking which frame held them.
