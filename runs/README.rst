@@ -34,7 +34,7 @@ r16    34d6a34        detailed route   -254.7 / 181.3   -108,159     -27.2 FF  3
 r17    34d6a34        GDS              -75.1 / 178.8    -2,573       +0.4 FF   422       6       36,145     161,747
 r18    34d6a34        GDS              -75.1 / 178.8    -2,573       +0.4 FF   422       6       36,145     161,747
 r19    34d6a34        GDS              -47.7 / 179.3    -892         +2.2 FF   445       26      36,402     n/a
-r20    70106c9        trees            -1.3 / 157.3     -2.8         -0.9 FF   n/a       n/a     35,519     n/a
+r20    70106c9        global route     -222.7 / 151.2   -25,324      -73.9 FF  377       n/a     n/a        n/a
 =====  =============  ===============  ===============  ===========  ========  ========  ======  =========  =========
 
 Area is standard-cell area, macros excluded (11,324 um2 for the nine SRAMs).
@@ -87,9 +87,10 @@ iteration, five of them shorts (commit 34d6a34 for synthesis, r18's
 databases up to the first global route, 4936eb2 for the stages after
 it); its path to scan_out[26] misses by 169.8 ps.
 
-r20's timing is that of its trees and their repair on placement
-estimates (commit 70106c9 for synthesis, the RTL with the function mends;
-4936eb2's stages after the trees).
+r20's timing is that of its first global route after its repair, and its
+overflow that route's (after the trees and their repair it stood at -1.3 /
++157.3 ps, TNS -2.8 ps, hold -0.9 ps FF, 35,519 um2; commit 70106c9 for
+synthesis, the RTL with the function mends, and 4936eb2's stages).
 
 Records:
 
@@ -128,7 +129,7 @@ Records:
   split, a second repair pass on the router's own routes, and slew and
   hold margin in the swap stage.
 - ``r20_function_mends.rst``: r20, the RTL with the function mends
-  through the clock trees.
+  to the first global route.
 - ``r04_placer_repair.rst``: why the placer's own repair was made virtual,
   and the placed figures of r05, whose global placement was neither timing-
   nor routability-driven.

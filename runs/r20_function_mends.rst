@@ -1,5 +1,5 @@
 =====================================================================
-r20: the RTL with the function mends, through the clock trees
+r20: the RTL with the function mends, to the first global route
 =====================================================================
 
 Scope
@@ -34,9 +34,32 @@ with 157 ps of margin. The hold misses at FF after the trees (-0.9 ps, in
 core_clk and scan_clk) are left to the repair at global route, as in every
 run since r16.
 
+First global route (5_1)
+========================
+
+.. code-block:: text
+
+   5_1                               before repair     after repair    r17 after repair
+   core_clk setup WNS (ps)              -294.3            -222.7          -199.4
+   setup TNS (ps)                      -17,442           -25,324         -20,135
+   core_clk hold SS / FF (ps)              n/a          -42.9 / -73.9    -8.3 / -9.9
+   eth_clk setup WNS (ps)                  n/a            +151.2          +165.2
+   overflow                                               377              422
+
+The repair inserted 2,913 hold buffers and resized 693 cells. Setup stood
+at -26.6 ps on the repair's own estimates and lost 196 ps on the
+incremental global routes. The second and third worst core_clk paths
+(-213.4 ps) and the three worst max-delay paths (-139.8 ps, from test_mode)
+end at u_apb_regs/u_settings_sync/cfg_value through the synchronized core
+reset, where one BUFx2 drives 82.4 fF of wire at 334.5 ps of slew and the
+OA211 behind it takes 631.8 ps. That is a long wire left unsplit by this
+stage. The second global route and its repair (5_1b) split every wire over
+100 um and repair slew with margin before and after the hold repair, as
+on r19.
+
 Not done
 ========
 
-The global routes and their repair, the detailed route, the final stages
-and the whole sign-off of this RTL have not run yet, so every sign-off
+The second global route and its repair, the detailed route, the final
+stages and the whole sign-off of this RTL have not run yet, so every sign-off
 figure of the README is still that of r17 and r18 on the earlier RTL.
