@@ -34,7 +34,7 @@ r16    34d6a34        detailed route   -254.7 / 181.3   -108,159     -27.2 FF  3
 r17    34d6a34        GDS              -75.1 / 178.8    -2,573       +0.4 FF   422       6       36,145     161,747
 r18    34d6a34        GDS              -75.1 / 178.8    -2,573       +0.4 FF   422       6       36,145     161,747
 r19    34d6a34        GDS              -47.7 / 179.3    -892         +2.2 FF   445       26      36,402     n/a
-r20    70106c9        global route     -222.7 / 151.2   -25,324      -73.9 FF  377       n/a     n/a        n/a
+r20    70106c9        global route     -121.5 / 139.0   -1,575       +7.7 FF   359       n/a     36,438     n/a
 =====  =============  ===============  ===============  ===========  ========  ========  ======  =========  =========
 
 Area is standard-cell area, macros excluded (11,324 um2 for the nine SRAMs).
@@ -87,10 +87,13 @@ iteration, five of them shorts (commit 34d6a34 for synthesis, r18's
 databases up to the first global route, 4936eb2 for the stages after
 it); its path to scan_out[26] misses by 169.8 ps.
 
-r20's timing is that of its first global route after its repair, and its
-overflow that route's (after the trees and their repair it stood at -1.3 /
-+157.3 ps, TNS -2.8 ps, hold -0.9 ps FF, 35,519 um2; commit 70106c9 for
-synthesis, the RTL with the function mends, and 4936eb2's stages).
+r20's timing is that of its second global route after the repair's
+second pass, and its overflow that route's (after the trees and their
+repair it stood at -1.3 / +157.3 ps, TNS -2.8 ps, hold -0.9 ps FF, 35,519
+um2, and after the first global route at -222.7 ps, TNS -25,324 ps, with
+377 units of overflow; commit 70106c9 for synthesis, the RTL with the
+function mends, and 4936eb2's stages); scan_out[25] misses its max delay
+by 29.2 ps there.
 
 Records:
 
@@ -129,7 +132,7 @@ Records:
   split, a second repair pass on the router's own routes, and slew and
   hold margin in the swap stage.
 - ``r20_function_mends.rst``: r20, the RTL with the function mends
-  to the first global route.
+  to the second global route and its repair.
 - ``r04_placer_repair.rst``: why the placer's own repair was made virtual,
   and the placed figures of r05, whose global placement was neither timing-
   nor routability-driven.

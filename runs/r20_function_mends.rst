@@ -1,5 +1,5 @@
 =====================================================================
-r20: the RTL with the function mends, to the first global route
+r20: the RTL with the function mends, to the second global route
 =====================================================================
 
 Scope
@@ -57,9 +57,33 @@ stage. The second global route and its repair (5_1b) split every wire over
 100 um and repair slew with margin before and after the hold repair, as
 on r19.
 
+Second global route (5_1b)
+==========================
+
+.. code-block:: text
+
+   5_1b                              fresh route    after pass 1    after pass 2    r19 after pass 2
+   core_clk setup WNS (ps)              -212.5          -136.0          -121.5          -129.0
+   setup TNS (ps)                       -8,427          -4,036          -1,575          -1,394
+   core_clk hold SS / FF (ps)        -35.9 / n/a         n/a         +23.5 / +7.7      n/a / +7.1
+   eth_clk setup WNS (ps)               +150.7            n/a           +139.0          n/a
+   scan_out max delay (ps)                n/a             n/a            -29.2          -208.6
+   overflow                                358             359             359             445
+
+The fresh route of the repaired block cost 10 ps against the first
+route's -222.7 ps, where r17's lost 223 ps (-199.4 to -422.3 ps), and the
+settings-sync paths of the first route no longer show. After the second
+pass 56 endpoints fail setup at SS. The worst run from
+u_reorder/return_select_low[1] to pcie_tx_data[92] (-121.5 ps), and the
+only max-delay miss is scan_out[25] from u_frame_store at -29.2 ps (r19:
+scan_out[26], -208.6 ps). Hold is met at SS and FF, standard-cell area is
+36,438 um2. The core_clk port registers spread 57.0 ps at SS after the
+repair (at most 44.4; r19 27.2 ps), so the clock window of this stage did
+not hold them as it did on r19.
+
 Not done
 ========
 
-The second global route and its repair, the detailed route, the final
-stages and the whole sign-off of this RTL have not run yet, so every sign-off
+The detailed route, the threshold swaps, the final stage and the whole
+sign-off of this RTL have not run yet, so every sign-off
 figure of the README is still that of r17 and r18 on the earlier RTL.

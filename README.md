@@ -77,9 +77,12 @@ start. This RTL is not on a routed layout yet, and no sign-off has run on
 it. Run r20 of this RTL, the flow as committed, stands after its clock
 trees and their repair at core_clk -1.3 ps and eth_clk +157.3 ps at SS
 (r16, the same stages on 34d6a34: -0.0 and +197.8 ps), hold -0.9 ps at FF,
-35,519 um2 of cells, and after its first global route and repair at
--222.7 ps (TNS -25,324 ps; r17 -199.4 ps and -20,135 ps) with 377 units of
-overflow (`runs/r20_function_mends.rst`).
+35,519 um2 of cells. After its second global route and repair it reads
+core_clk -121.5 ps at SS (TNS -1,575 ps; r19 at the same stage -129.0 ps
+and -1,394 ps), hold +7.7 ps at FF, scan_out[25] -29.2 ps against its max
+delay, 359 units of overflow and the core_clk port registers spread 57.0
+ps (limit 44.4; r19 27.2). Its detailed route and sign-off have not run
+(`runs/r20_function_mends.rst`).
 
 The block is about three times its planned instance count (161,747
 without fillers, against about 50,000: flop storage of 256-bit beats).
