@@ -25,10 +25,12 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # iterations 0 to N. The first three rip up every net of a tile; from the
 # fourth on, the router works only around the violations left. On r16 the
 # first three took 51, 59 and 42 minutes and left 11,239 violations, and
-# the fourth took 23 minutes to 539, so three more of that kind follow.
+# the fourth took 23 minutes to 539. r17 and r19 ran iterations 0 to 6:
+# the last three took 1 to 3 minutes each, and r19 still ended at 26
+# violations, five of them shorts, so two more of that kind follow.
 set route_args [list \
   -output_drc $report_dir/5_2_route_drc.rpt \
-  -droute_end_iter 6 \
+  -droute_end_iter 8 \
   -verbose 1]
 
 detailed_route {*}$route_args
