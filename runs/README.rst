@@ -34,7 +34,7 @@ r16    34d6a34        detailed route   -254.7 / 181.3   -108,159     -27.2 FF  3
 r17    34d6a34        GDS              -75.1 / 178.8    -2,573       +0.4 FF   422       6       36,145     161,747
 r18    34d6a34        GDS              -75.1 / 178.8    -2,573       +0.4 FF   422       6       36,145     161,747
 r19    34d6a34        GDS              -47.7 / 179.3    -892         +2.2 FF   445       26      36,402     n/a
-r20    70106c9        global route     -121.5 / 139.0   -1,575       +7.7 FF   359       n/a     36,438     n/a
+r20    70106c9        GDS              -62.1 / 157.5    -709         +2.1 FF   359       3       36,438     163,741
 =====  =============  ===============  ===============  ===========  ========  ========  ======  =========  =========
 
 Area is standard-cell area, macros excluded (11,324 um2 for the nine SRAMs).
@@ -87,13 +87,15 @@ iteration, five of them shorts (commit 34d6a34 for synthesis, r18's
 databases up to the first global route, 4936eb2 for the stages after
 it); its path to scan_out[26] misses by 169.8 ps.
 
-r20's timing is that of its second global route after the repair's
-second pass, and its overflow that route's (after the trees and their
-repair it stood at -1.3 / +157.3 ps, TNS -2.8 ps, hold -0.9 ps FF, 35,519
-um2, and after the first global route at -222.7 ps, TNS -25,324 ps, with
-377 units of overflow; commit 70106c9 for synthesis, the RTL with the
-function mends, and 4936eb2's stages); scan_out[25] misses its max delay
-by 29.2 ps there.
+r20's timing is that of its final database on OpenRCX parasitics (after
+its second global route and the repair's second pass it read -121.5 ps,
+TNS -1,575 ps, +7.7 ps hold FF, and on its detailed route before the
+swaps -127.6 ps, TNS -4,719 ps), and its overflow that of its second
+global route (the first's was 377); its DRC figure is the router's count
+after its ninth iteration, no short among them (commit 70106c9 for
+synthesis, the RTL with the function mends, 4936eb2's stages, and
+b430692's detailed route of nine iterations); scan_out[25] misses its
+max delay by 7.1 ps.
 
 Records:
 
@@ -132,7 +134,8 @@ Records:
   split, a second repair pass on the router's own routes, and slew and
   hold margin in the swap stage.
 - ``r20_function_mends.rst``: r20, the RTL with the function mends
-  to the second global route and its repair.
+  from synthesis to GDS, nine route iterations, and the sign-off checks
+  run on its final layout.
 - ``r04_placer_repair.rst``: why the placer's own repair was made virtual,
   and the placed figures of r05, whose global placement was neither timing-
   nor routability-driven.
