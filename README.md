@@ -34,15 +34,18 @@ unit). Its final database reads core_clk -62.1 ps at SS on 40 endpoints
 run on r20's final layout, each group by `signoff run --only` at b430692
 (no stage rebuilt):
 
-- pass: size (116,750 cells, buffers and ties aside), equiv, structure,
+- pass: size (about 116,750 cells, buffers and ties aside), equiv, structure,
   crossings, placement, macros, grid; LVS (7 of 7 items); power and IR
   drop; gate-level simulation (24 of 24 items); parasitics and corners;
 - open: slack, setup -62.1 ps at SS on 40 of 75,533 endpoints (TNS -696
   ps), scan_out[25] -7.1 ps, and one scan link at FF 0.0006 ns short of
   hold in both modes; electrical, 159 pins over the 320 ps slew limit at
   SS (103 TT, 101 FF), worst 1.165 ns in u_apb_regs/u_settings_sync;
-- not finished when the working session ended: clocks, routing, DRC (80
-  of its 180 windows), and the RTL comparison; not run on r20: lock,
+  each item now has its row in `signoff/pending` (slack read FAIL in
+  that run, since the rows then were r17's and did not name the two hold
+  items);
+- stopped before they finished: clocks, routing, DRC (over 90 of its 180
+  windows run), and the RTL comparison; not run on r20: lock,
   design, bench, coverage and mutants (run on 70106c9 by `.ci/run`),
   sdc, constrained, exceptions, rebuilt, levels, goals, faults, record.
 
