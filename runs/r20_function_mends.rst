@@ -173,8 +173,9 @@ cores):
    parasitics, corners, slack, clocks,         parasitics and corners pass; slack and
    electrical                                  electrical below; clocks not finished
    routing, antenna, drc, lvs                  LVS 7 of 7 items pass (991 s); antenna n/a
-                                               (no rules in the kit); routing and DRC not
-                                               finished (DRC 92 of 180 windows in an hour)
+                                               (no rules in the kit); routing below
+                                               (4,693 s); DRC not finished (over 150 of
+                                               180 windows in 80 minutes)
 
 Slack, 32 of 37 items pass: setup at SS misses by 62.1 ps on 40 of
 75,533 endpoints (TNS -696 ps), the path and figure of the flow's final
@@ -190,6 +191,13 @@ Electrical, 7 of 13 items pass: slew exceeds 320 ps on 159 pins at SS,
 103 at TT and 101 at FF, in both modes (r17: 726, 79 and 50); the worst
 are two A2 pins in u_apb_regs/u_settings_sync at 1.165 ns at SS.
 
+Routing finds the router's three violations and nothing else: M3
+spacing between VSS and u_reorder/_09110_ and _09119_ at x 51.1 um, no
+open net and no short. It read FAIL because 14 rows of
+``signoff/pending`` named r17's markers (minimum area, corner spacing,
+end-of-line rules), under which nothing fails now; those rows are
+removed and the M3 spacing row carries r20's figure.
+
 Own checks on the final database: scan shift through all 32 chains
 passes (1,112 to 1,113 flops, 2 lockups, 7 minutes 38 seconds), the SLVT
 share is 18.61% (limit 32%), and the final floorplan check passes (58.6%
@@ -199,11 +207,10 @@ Not done
 ========
 
 The whole sign-off of r20 (``make signoff``), and within it the checks
-that did not finish here: clocks, routing, DRC, the RTL comparison, the
+that did not finish here: clocks, DRC, the RTL comparison, the
 project's hold and clock reports, and the figures file
 ``runs/signoff.csv``. ``signoff/pending`` carries r20's figures for the
-slack and electrical items and r17's for clocks, routing and the own
-reports; the whole run judges them. The three route violations (M3
-spacing to VSS in the reorder unit) and the core_clk port registers'
-spread (57.0 ps at the second global route) are expected to show in the
-routing and clocks checks.
+slack, electrical and routing items and r17's for clocks and the own
+reports; the whole run judges them. The core_clk port registers' spread
+(57.0 ps at the second global route) is expected to show in the clocks
+check.

@@ -44,7 +44,11 @@ run on r20's final layout, each group by `signoff run --only` at b430692
   each item now has its row in `signoff/pending` (slack read FAIL in
   that run, since the rows then were r17's and did not name the two hold
   items);
-- stopped before they finished: clocks, routing, DRC (over 90 of its 180
+- routing: the three route violations (M3 spacing to VSS) and nothing
+  else, no open net and no short; the run read FAIL because the pending
+  rows then were r17's, whose minimum-area, corner-spacing and other
+  markers are gone;
+- stopped before they finished: clocks, DRC (over 150 of its 180
   windows run), and the RTL comparison; not run on r20: lock,
   design, bench, coverage and mutants (run on 70106c9 by `.ci/run`),
   sdc, constrained, exceptions, rebuilt, levels, goals, faults, record.
@@ -52,8 +56,8 @@ run on r20's final layout, each group by `signoff run --only` at b430692
 Own checks on r20's final layout: scan shift through all 32 chains passes
 (1,112 to 1,113 flops), the SLVT share is 18.61% (limit 32%), and the final
 floorplan check passes; the hold and clock reports have not been run on it.
-`signoff/pending` carries r20's figures for the slack and electrical items
-and r17's for the rest.
+`signoff/pending` carries r20's figures for the slack, electrical and
+routing items and r17's for the clocks and own reports.
 
 The last whole sign-off ran on the earlier RTL: `make signoff` on run
 r17's final layout (commit 1f3b04f; synthesis of 34d6a34), SIGNOFF FAIL in
@@ -89,7 +93,7 @@ failing under it.
 | Starting utilization over the L | 53% | 52.9% at the start (r07); sign-off's utilisation of the final core 43.1% (cells 24,584 um2, SRAMs 11,324 um2, 83,776 um2 of core) | r07; r17, `make signoff` at 1f3b04f |
 | SLVT share of instances | at most 32% | 18.61% | r20 final (own check) |
 | Instances | about 50,000 (limit ceiling 100,000 cells) | 127,036 cells after synthesis, 163,741 instances on the final layout without fillers (not met: flop storage of 256-bit beats) | r20 |
-| Routing on M1 to M7 | no violation, no open, no short | r20: the router left 3 violations (M3 spacing to VSS), no short; sign-off's routing check did not finish; r17: 63,909 markers from the patches that its swap stage dropped | r20; r17, `make signoff` at 1f3b04f |
+| Routing on M1 to M7 | no violation, no open, no short | r20: 3 markers, M3 spacing to VSS at one place in the reorder unit, no open net, no short (open) | r20, `signoff run --only` at b430692 |
 | DRC, LVS | clean | r20: LVS passes (7 of 7 items); DRC did not finish (80 of 180 windows run); r18: DRC 0 violations of the 258 judged rules in 180 windows, LVS passes | r20, `signoff run --only` at b430692; r18 (`signoff run --only drc,lvs` at 06fea4d) |
 | IR drop, power | 3%; at TT on the bench workload | 0.98% on VDD (6.9 mV), 0.96% on VSS; 87.9 mW | r20, `signoff run --only` at b430692 |
 | Egress line rate (`bench_egress_util_pct`) | at least 99% | 99.99% | `.ci/run` on a clean checkout of 70106c9 |
