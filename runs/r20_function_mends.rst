@@ -169,13 +169,13 @@ cores):
                                                outputs proved; 728 s for the group)
    gatesim, rtl, power, ir, frozen             gatesim 24 of 24 (3,084 s), power 87.9 mW
                                                at TT, IR drop 0.98% VDD (6.9 mV), 0.96%
-                                               VSS; frozen n/a; rtl not finished
+                                               VSS; frozen n/a; rtl fails (below)
    parasitics, corners, slack, clocks,         parasitics and corners pass; slack and
    electrical                                  electrical below; clocks not finished
    routing, antenna, drc, lvs                  LVS 7 of 7 items pass (991 s); antenna n/a
                                                (no rules in the kit); routing below
-                                               (4,693 s); DRC not finished (over 150 of
-                                               180 windows in 80 minutes)
+                                               (4,693 s); DRC 3 of 3 items pass on 180
+                                               of 900 windows (5,490 s)
 
 Slack, 32 of 37 items pass: setup at SS misses by 62.1 ps on 40 of
 75,533 endpoints (TNS -696 ps), the path and figure of the flow's final
@@ -198,6 +198,19 @@ open net and no short. It read FAIL because 14 rows of
 end-of-line rules), under which nothing fails now; those rows are
 removed and the M3 spacing row carries r20's figure.
 
+The RTL comparison fails, 4 of 6 items passing (5,052 s): 123 of 35,522
+registers' next states are undecided, with differences elsewhere
+(u_replay read_last_empty[0] and [2], read_left[1] to [3] and 118 more),
+and the clock pins of SRAMs u_replay_ram2, u_replay_ram3, u_reorder_ram2
+and u_reorder_ram3 differ from the RTL. 24 registers of the RTL (part of
+u_frame_receiver window_data[2]) and 91 of the final netlist (the two
+scan lockups, u_apb_regs u_status_sync done, u_classifier pt_sop and
+queue_entry among them) have no partner, and sign-off reports that every
+difference comes through them. The equivalence check between the
+synthesised and the final netlist passes, so the difference lies between
+the RTL and synthesis; r17's layout passed this check. Its cause is not
+found yet, and ``signoff/pending`` has no row for it.
+
 Own checks on the final database: scan shift through all 32 chains
 passes (1,112 to 1,113 flops, 2 lockups, 7 minutes 38 seconds), the SLVT
 share is 18.61% (limit 32%), and the final floorplan check passes (58.6%
@@ -207,10 +220,11 @@ Not done
 ========
 
 The whole sign-off of r20 (``make signoff``), and within it the checks
-that did not finish here: clocks, DRC, the RTL comparison, the
+that did not finish here: clocks, the
 project's hold and clock reports, and the figures file
 ``runs/signoff.csv``. ``signoff/pending`` carries r20's figures for the
 slack, electrical and routing items and r17's for clocks and the own
-reports; the whole run judges them. The core_clk port registers' spread
+reports; the whole run judges them. The RTL comparison fails with no
+row, as above. The core_clk port registers' spread
 (57.0 ps at the second global route) is expected to show in the clocks
 check.

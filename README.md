@@ -48,8 +48,14 @@ run on r20's final layout, each group by `signoff run --only` at b430692
   else, no open net and no short; the run read FAIL because the pending
   rows then were r17's, whose minimum-area, corner-spacing and other
   markers are gone;
-- stopped before they finished: clocks, DRC (over 150 of its 180
-  windows run), and the RTL comparison; not run on r20: lock,
+- DRC passes (3 of 3 items, on 180 of the die's 900 windows);
+- fail: the RTL comparison (rtl). 123 of 35,522 registers' next states
+  are undecided (u_replay read_last_empty and read_left among them), and
+  the clock pins of SRAMs u_replay_ram2, u_replay_ram3, u_reorder_ram2 and
+  u_reorder_ram3 differ from the RTL; 24 RTL registers and 91 of the
+  final netlist have no partner. The cause is not found yet, and
+  `signoff/pending` has no row for it (r17's layout passed this check);
+- stopped before it finished: clocks; not run on r20: lock,
   design, bench, coverage and mutants (run on 70106c9 by `.ci/run`),
   sdc, constrained, exceptions, rebuilt, levels, goals, faults, record.
 
@@ -94,7 +100,7 @@ failing under it.
 | SLVT share of instances | at most 32% | 18.61% | r20 final (own check) |
 | Instances | about 50,000 (limit ceiling 100,000 cells) | 127,036 cells after synthesis, 163,741 instances on the final layout without fillers (not met: flop storage of 256-bit beats) | r20 |
 | Routing on M1 to M7 | no violation, no open, no short | r20: 3 markers, M3 spacing to VSS at one place in the reorder unit, no open net, no short (open) | r20, `signoff run --only` at b430692 |
-| DRC, LVS | clean | r20: LVS passes (7 of 7 items); DRC did not finish (80 of 180 windows run); r18: DRC 0 violations of the 258 judged rules in 180 windows, LVS passes | r20, `signoff run --only` at b430692; r18 (`signoff run --only drc,lvs` at 06fea4d) |
+| DRC, LVS | clean | r20: DRC passes (3 of 3 items, 180 of 900 windows), LVS passes (7 of 7 items) | r20, `signoff run --only` at b430692 |
 | IR drop, power | 3%; at TT on the bench workload | 0.98% on VDD (6.9 mV), 0.96% on VSS; 87.9 mW | r20, `signoff run --only` at b430692 |
 | Egress line rate (`bench_egress_util_pct`) | at least 99% | 99.99% | `.ci/run` on a clean checkout of 70106c9 |
 | Ingress line rate (`bench_ingress_util_pct`) | at least 99% | 99.71% | `.ci/run` on a clean checkout of 70106c9 |
