@@ -67,9 +67,15 @@ module peb_link_control (
   // While both ends start, only the end with the higher MAC_SRC answers. It
   // answers an INIT of any session, because the two sessions can differ for
   // good after a core reset during a start.
-  assign own_session  = (peer_session == session);
-  assign answer_new   = init_seen & ((state == StateUp) | ((state == StateInit) & peer_mac_low));
-  assign answer_again = init_seen & (state == StateAnswer);
+  assign own_session = (peer_session == session);
+  assign answer_new  = init_seen & ((state == StateUp) | ((state == StateInit) & peer_mac_low) |
+                                    ((state == StateAnswer) & own_session));
+
+  // An INIT of this end's own session in ANSWER comes from a far end that
+  // adopted the answer and was reset since. Answering it again would give
+  // later INIT_ACKs an echo equal to the far end's session, which it could
+  // adopt after a further reset, so it is answered as a new start.
+  assign answer_again = init_seen & (state == StateAnswer) & ~own_session;
 
   // An INIT_ACK echoing another session answers an older INIT and is ignored.
   assign adopt   = init_ack_seen & (state == StateInit) & (peer_echo == session);
