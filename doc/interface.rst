@@ -673,9 +673,13 @@ bundle after a core reset, and an APB reset leaves it set. After a core
 reset alone this takes at most about 46 ns from the end of the reset,
 whatever its length. It takes 35 to 46 ns when the APB side is idle, and 3
 to 4 ns when a bundle is already waiting, as after a setting written during
-the reset. The core takes no bundle while apb_rst_n is low, so after a
-reset of both domains the first bundle is taken at most about 42 ns after
-the later of the two releases, and sooner when apb_rst_n rises first.
+the reset. Until the reload is done, received frames are checked against the
+reset values of MAC_SRC and ETHERTYPE, and no header changes the link state,
+so a frame addressed to a programmed MAC_SRC is discarded and counted in
+CNT_RX_DISCARDS, and an INIT is not answered. The core takes no bundle while
+apb_rst_n is low, so after a reset of both domains the first bundle is taken
+at most about 42 ns after the later of the two releases, and sooner when
+apb_rst_n rises first.
 Each unit applies a new value at a boundary:
 
 ===============  ==========================================================================
