@@ -366,10 +366,13 @@ State   INIT                             INIT_ACK                             Fr
 INIT    higher end: answered as a new    adopted if its echo equals the       discarded whole, and counted if
         start, whatever its session.     bridge's session, otherwise          sequenced
         Lower end: ignored               ignored as a stale repeat
-ANSWER  answered again with the same     higher end: ignored. Lower end:      own session: UP, then handled
-        session, with no new session,    back to INIT, because both ends      normally. Another session:
-        restart or abort                 answered                             discarded whole, and counted if
-                                                                              sequenced
+ANSWER  own session: answered as a new   higher end: ignored. Lower end:      own session: UP, then handled
+        start, because the far end       back to INIT, because both ends      normally. Another session:
+        adopted the answer and was       answered                             discarded whole, and counted if
+        reset since. Another session:                                         sequenced
+        answered again with the same
+        session, with no new session,
+        restart or abort
 UP      answered as a new start          own session: a frame without INIT    handled normally (sections 4.2 to
                                          is owed within ACK_DELAY. Another    4.4)
                                          session: back to INIT, because it

@@ -758,8 +758,8 @@ the table below.
        end was reset again, was adopted and restarted the sequence numbers
        against a far end that had moved on.
      - TB-R1
-   * - A further INIT in the ANSWER state gets the same session, with no
-       restart
+   * - A further INIT of another session in the ANSWER state gets the same
+       session, with no restart
      - A second increment made the ends disagree on the session, and a later
        reset of the other end could be handed its own old session.
      - TB-R2
@@ -794,6 +794,15 @@ the table below.
        that the far host still owed for a read of that session was then
        taken as data of a new read in the same slot.
      - TB-R6
+   * - An INIT of the bridge's own session in the ANSWER state is answered
+       as a new start
+     - Such an INIT comes from a far end that adopted the answer and was
+       reset since. Answered again, it gave the later INIT_ACKs an echo
+       equal to the far end's session. After one more core reset the far end
+       adopted a repeat still in flight and restarted its sequence numbers
+       alone, and the frames that the answering end had accepted since were
+       lost.
+     - TB-R7
 
 A core reset of either end at any point, and a power-on of one end that
 lasts longer than a fabric round trip, therefore leave a pair of states from
@@ -810,15 +819,8 @@ session whose sub-requests the far host can still answer. The replay model
 checks this with reads over two core resets of the far end and a power-on of
 the requesting end.
 
-One case stays open. The lower end adopts an answer, and its core is reset
-before the higher end has left the ANSWER state. Its next INIT then carries
-the new session, and the higher end answers it again with an echo equal to
-that session. If the lower end's core is reset once more and a repeat of
-this INIT_ACK, still in flight, reaches it before its own INIT has reached
-the higher end, it adopts the repeat and restarts its sequence numbers
-while the higher end, already up, does not. The replay model finds this
-with three core resets of one end during one link start, and reports an
-acknowledgement outside the window.
+The replay model also checks the rules with three core resets of one end
+during one link start, while the other end may still be answering.
 
 12.2 Tag pipeline
 -----------------
