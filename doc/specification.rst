@@ -883,6 +883,19 @@ mac_rx_valid high in which mac_rx is accepted (PCIe always ready). Both must
 reach 99%. It also prints the replay ring's high-water mark and gives the
 activity for power.
 
+Case TB-R7 resets the far end's core three times within one link start,
+with the bridge as the end that answers and posted writes offered by the far
+end throughout. The far end's frames without INIT flags are lost while the
+bridge answers its first INIT, so its second INIT, which carries the bridge's
+session, reaches the bridge in the ANSWER state about 450 ns before the
+bridge's second INIT_ACK repeat is due. The far end is reset a third time
+after the bridge has accepted some of its sequenced frames and before that
+repeat can reach it, and the INIT that follows is lost. Every posted TLP
+that the far end frames after its last start must then reach pcie_tx once
+and in order. The check uses the far end's record of the TLPs it sent, not
+the testbench's model of the bridge. The reset_core run plays the case with
+the bridge as the lower end and again as the higher end.
+
 The testbench reaches some cases only in part. The link start after a core
 reset during a start (case TB-R5) and the power-on of one end while the far
 host holds a completion (case TB-R6) are run with the bridge as the higher

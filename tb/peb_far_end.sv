@@ -80,6 +80,9 @@ module peb_far_end (
   int  lose_init_acks    = 0;
   bit  digest_completions = 0;
   bit  ack_timing_check  = 0;
+  bit  drop_plain_frames = 0;
+  int  drop_inits        = 0;
+  bit  log_sent          = 0;
   real default_address_until_ns = -1.0;
 
   // ==========================================================================
@@ -108,6 +111,17 @@ module peb_far_end (
   frame_c  parked_ack;
   frame_c  stale_ack;
   read_c   single_failed_reads [$];
+
+  // far-end starts, and frames lost at the test's request
+  int      far_starts;
+  real     adopted_ack_ns = -1.0;
+  int      plain_dropped;
+  bit      pace_lost;
+
+  // posted TLPs framed while the test logs them
+  tlp_c    sent_log [$];
+  int      sent_log_start [$];
+  int      sent_log_seq [$];
 
   // INIT_ACK sent at a planned time, and the bridge's reply delay after it
   frame_c  timed_frame;
@@ -577,6 +591,11 @@ module peb_far_end (
         data.body.push_back(queue[0].dw[i]);
       end
       data.tlps.push_back(queue[0]);
+      if (log_sent && (queue[0].kind == KIND_MWR || queue[0].kind == KIND_MSG)) begin
+        sent_log.push_back(queue[0]);
+        sent_log_start.push_back(far_starts);
+        sent_log_seq.push_back(fe_next_seq);
+      end
       void'(queue.pop_front());
       if (small_frames || one_per_frame) begin
         break;
@@ -676,6 +695,17 @@ module peb_far_end (
         chosen.malformed = 1;
       end
     end
+
+    // Frames lost further along the fabric still take their time on mac_rx
+    if (drop_plain_frames && !chosen.flags[2] && !chosen.flags[3]) begin
+      chosen.lost = 1;
+      pace_lost = 1;
+      plain_dropped++;
+    end else if (drop_inits > 0 && chosen.flags[2] && !chosen.flags[3]) begin
+      drop_inits--;
+      chosen.lost = 1;
+      pace_lost = 1;
+    end
     if (fe_expected == fe_ack_sent) begin
       fe_ack_owed_since = -1.0;
     end
@@ -765,10 +795,15 @@ module peb_far_end (
       return;
     end
     if (f.flags[0] && f.flags[2]) begin
-      // INIT from the far end
-      if (dut_link_up && dut_wait_non_init) begin
+      // INIT from the far end. While answering, the bridge starts again
+      // only for an INIT of its own session.
+      if (dut_link_up && dut_wait_non_init && int'(f.session) != dut_session) begin
         note("repeated INIT reaches the bridge while it answers");
         return;
+      end
+      if (dut_link_up && dut_wait_non_init) begin
+        note($sformatf("INIT of session %0d reaches the bridge while it answers, a new start",
+                       f.session));
       end
       // In the INIT state only the higher MAC_SRC answers, whatever the session
       if (!dut_link_up && cfg_mac_src < cfg_mac_dst) begin
@@ -776,7 +811,7 @@ module peb_far_end (
       end
       answered_in_init = !dut_link_up;
       unanswered_reported = 0;
-      old_frames_possible = dut_link_up;
+      old_frames_possible = dut_link_up && !dut_wait_non_init;
       old_max_sent_seq = max_sent_seq;
       dut_session_before = dut_session;
       if (answered_in_init) begin
@@ -1395,8 +1430,12 @@ module peb_far_end (
         return;
       end
 
-      // repeat while answering
-      if (fe_state == FE_ACK_WAIT) begin
+      // Repeat while answering. An INIT of the far end's own session comes
+      // from a bridge reset after it adopted, and is a new start.
+      if (fe_state == FE_ACK_WAIT && int'(f.session) == session) begin
+        note($sformatf("far end answering with session %0d takes an INIT of its own session as a new start",
+                       session));
+      end else if (fe_state == FE_ACK_WAIT) begin
         answered_session = int'(f.session);
         if (parked_ack != null) begin
           control_queue.push_back(parked_ack);
@@ -1426,6 +1465,7 @@ module peb_far_end (
         tag_busy[i] = 0;
         tag_free_ns[i] = 0.0;
       end
+      far_starts++;
       fe_state = FE_ACK_WAIT;
       control_queue.delete();
       if (timed_answer && reply_ns > 0.0) begin
@@ -1466,6 +1506,8 @@ module peb_far_end (
           tag_busy[i] = 0;
           tag_free_ns[i] = 0.0;
         end
+        far_starts++;
+        adopted_ack_ns = f.t_eop;
         fe_state = FE_UP;
         control_queue.push_back(control_frame(8'h00));
         note($sformatf("far end adopts session %0d", session));
@@ -1547,6 +1589,13 @@ module peb_far_end (
     fe_state = FE_INIT;
     repeat_ns = $realtime;
     control_queue.push_back(init_frame());
+  endfunction
+
+  // Core reset of the far end: its ring is lost and it sends INIT
+  function automatic void far_core_reset();
+    restart_far();
+    control_queue.delete();
+    send_init();
   endfunction
 
   // Far end powered on: session 0, and it answers the next INIT
@@ -1814,6 +1863,10 @@ module peb_far_end (
       rx_cut = 0;
       out_busy = out_frame != null;
       if (out_busy && out_frame.lost) begin
+        if (pace_lost) begin
+          rx_credit -= out_frame.beats;
+          pace_lost = 0;
+        end
         on_lost(out_frame);
         out_frame = null;
       end
@@ -1852,7 +1905,14 @@ module peb_far_end (
   end
 
   function automatic void on_lost(frame_c f);
-    note($sformatf("far end drops frame %0d on the wire", f.seq));
+    if (drop_plain_frames) begin
+      return;
+    end
+    if (f.sequenced) begin
+      note($sformatf("far end drops frame %0d on the wire", f.seq));
+    end else begin
+      note($sformatf("far end drops a control frame (flags %02h) on the wire", f.flags));
+    end
   endfunction
 
 endmodule

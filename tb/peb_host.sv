@@ -87,6 +87,10 @@ module peb_host (
   // statistics for the latency run
   real          cpl_last_beat_ns [$];
 
+  // TLPs other than completions on pcie_tx, while a test logs them
+  bit           tx_logging;
+  tlp_c         tx_log [$];
+
   logic [15:0] requesters [4] = '{16'h0000, 16'h0A00, 16'h1234, 16'hBEEF};
 
   // ==========================================================================
@@ -459,6 +463,9 @@ module peb_host (
       cpl_last_beat_ns.push_back($realtime);
     end else begin
       check_passthrough(t);
+      if (tx_logging) begin
+        tx_log.push_back(t);
+      end
       if (t.kind == KIND_MWR || t.kind == KIND_MSG) begin
         host_posted_seen++;
       end

@@ -1556,6 +1556,160 @@ module tarragon_peb_tb;
     u_far.loop_ns = 600.0;
   endtask
 
+  task automatic wait_far_up(real limit_ns, output bit up);
+    real start;
+    start = $realtime;
+    while (!u_far.far_up() && $realtime - start < limit_ns) begin
+      @(negedge eth_clk);
+    end
+    up = u_far.far_up();
+  endtask
+
+  // Three core resets of the far end within one link start, with the far
+  // end's posted writes offered throughout. Its frames without INIT flags
+  // are lost while the bridge answers its first INIT, so its second INIT,
+  // of the bridge's own session, reaches the bridge in ANSWER about 450 ns
+  // before the bridge's second INIT_ACK repeat is due. The third reset falls
+  // before that repeat would reach the far end, and the INIT after it is
+  // lost. Every posted TLP that the far end frames after its last start
+  // must then reach pcie_tx once and in order. The far end's record of what
+  // it framed is compared with pcie_tx directly, because the model of the
+  // bridge would count frames lost to a one-sided restart as duplicates.
+  task automatic far_resets_in_one_start(string order);
+    real repeat_ns;
+    real arrival_ns;
+    int  starts;
+    int  checked;
+    int  missing;
+    int  doubled;
+    int  reordered;
+    int  first_missing_seq;
+    int  last_at;
+    int  write_dw;
+    bit  up;
+    settle("before the three far-end resets");
+    note($sformatf("three far-end core resets in one link start, bridge the %s end", order));
+    write_dw = u_far.write_dw;
+    u_far.write_dw = 32;
+    u_far.write_backlog = 4;
+    wait_ns(500.0);
+
+    // first reset, its plain frames lost while the bridge answers
+    u_far.plain_dropped = 0;
+    u_far.drop_plain_frames = 1;
+    u_far.far_core_reset();
+    wait_far_up(3000.0, up);
+    if (!up || !u_far.dut_wait_non_init) begin
+      fail($sformatf("far end up %0d and bridge answering %0d after the far end's first reset, both expected",
+                     up, u_far.dut_wait_non_init));
+    end
+
+    // second reset, INIT of the bridge's session to the answering bridge
+    repeat_ns = u_far.adopted_ack_ns + 2048.0 * core_period_ns;
+    arrival_ns = repeat_ns + u_far.loop_ns;
+    note($sformatf("bridge answered at %0.1f ns, its second INIT_ACK repeat is due at %0.1f ns",
+                   u_far.adopted_ack_ns, repeat_ns));
+    if ($realtime < repeat_ns - 450.0) begin
+      wait_ns(repeat_ns - 450.0 - $realtime);
+    end
+    note($sformatf("%0d far-end frames without INIT flags lost while the bridge answered",
+                   u_far.plain_dropped));
+    u_far.drop_plain_frames = 0;
+    u_far.far_core_reset();
+    wait_far_up(3000.0, up);
+    if (!up) begin
+      fail("far end not up 3 us after its second reset");
+    end
+
+    // third reset ahead of the INIT_ACK repeat, its INIT lost
+    if ($realtime > arrival_ns - 110.0) begin
+      fail($sformatf("far end up again %0.1f ns before the INIT_ACK repeat could arrive, too late for the case",
+                     arrival_ns - $realtime));
+    end else begin
+      wait_ns(arrival_ns - 80.0 - $realtime);
+    end
+    note($sformatf("far end reset a third time, the bridge expects its seq %0d",
+                   u_far.dut_expected));
+    if (u_far.dut_wait_non_init || u_far.dut_expected == 0) begin
+      fail("bridge not up with far-end frames accepted before the far end's third reset");
+    end
+    u_far.sent_log.delete();
+    u_far.sent_log_start.delete();
+    u_far.sent_log_seq.delete();
+    u_far.log_sent = 1;
+    u_host.tx_log.delete();
+    u_host.tx_logging = 1;
+    starts = u_far.far_starts;
+    u_far.drop_inits = 1;
+    u_far.far_core_reset();
+    wait_both_up(5000.0, up);
+    if (!up) begin
+      fail("link not up 5 us after the far end's third reset");
+    end
+    wait_ns(800.0);
+    drain();
+    u_far.log_sent = 0;
+    u_host.tx_logging = 0;
+    u_far.write_dw = write_dw;
+
+    // far-end record against pcie_tx
+    if (u_far.far_starts != starts + 1) begin
+      fail($sformatf("far end started %0d times after its third reset, once expected",
+                     u_far.far_starts - starts));
+    end
+    checked = 0;
+    missing = 0;
+    doubled = 0;
+    reordered = 0;
+    first_missing_seq = -1;
+    last_at = -1;
+    foreach (u_far.sent_log[i]) begin
+      int hits;
+      int at;
+      if (u_far.sent_log_start[i] != u_far.far_starts) begin
+        continue;
+      end
+      checked++;
+      hits = 0;
+      at = -1;
+      foreach (u_host.tx_log[j]) begin
+        if (same_dw(u_far.sent_log[i], u_host.tx_log[j])) begin
+          hits++;
+          if (at < 0) begin
+            at = j;
+          end
+        end
+      end
+      if (hits == 0) begin
+        missing++;
+        if (first_missing_seq < 0) begin
+          first_missing_seq = u_far.sent_log_seq[i];
+        end
+        continue;
+      end
+      if (hits > 1) begin
+        doubled++;
+      end
+      if (at < last_at) begin
+        reordered++;
+      end
+      last_at = at;
+    end
+    note($sformatf("%0d posted TLPs framed by the far end after its last start, session %0d",
+                   checked, session));
+    if (checked == 0) begin
+      fail("far end framed no posted TLP after its last start");
+    end
+    if (missing > 0) begin
+      fail($sformatf("%0d of %0d posted TLPs framed by the far end after its last start never reached pcie_tx, the first in frame %0d",
+                     missing, checked, first_missing_seq));
+    end
+    if (doubled > 0 || reordered > 0) begin
+      fail($sformatf("of %0d posted TLPs framed by the far end after its last start, %0d reached pcie_tx twice and %0d out of order",
+                     checked, doubled, reordered));
+    end
+  endtask
+
   task automatic run_reset_core();
     int old_slots[$];
     int new_slots[$];
@@ -1747,7 +1901,9 @@ module tarragon_peb_tb;
         fail($sformatf("INIT_ACK timing never crossed the INIT repeat (%0d of 8 late)", late));
       end
     end
+    far_resets_in_one_start("lower");
     reset_during_start();
+    far_resets_in_one_start("higher");
 
     traffic_mix(2, 32, 2, 16, 512, 3);
     wait_ns(2000.0);
