@@ -14,10 +14,11 @@ requests collide, and is checked exhaustively by rumur (Debian package
 run on 4 threads.
 
 ``make model`` calls ``model/murphi/run.sh``, which translates, compiles and
-runs each configuration with a limit of 300 s, prints the state counts and
-fails on a counterexample, a time-out, a missing tool or a log it cannot
-read. ``run.sh --faults`` runs the planted faults of section 6, each of which
-must end in a counterexample. Build products go to ``build/model/``. The
+runs each configuration with a limit of 300 s (3,000 s for replay_power_on
+and 3,600 s for replay_three_resets), prints the state count, time and peak
+memory of each run and fails on a counterexample, a time-out, a missing tool
+or a log it cannot read. ``run.sh --faults`` runs the planted faults of
+section 6, each of which must end in a counterexample. Build products go to ``build/model/``. The
 models run outside CI.
 
 Every model reads the protocol state only as the hardware does. Fields whose
@@ -50,8 +51,8 @@ Sender             next seq, oldest unacknowledged seq, replay ring indexed
                    by seq, replay flag and resend pointer
 Receiver           expected seq, NAK sent, NAK owed, ACK owed
 Reads              one outstanding read slot, and up to two (replay_reads)
-                   or four (replay_power_on) completions owed by the host
-                   to the far end
+                   or four (replay_power_on, replay_three_resets)
+                   completions owed by the host to the far end
 =================  ===========================================================
 
 The environment may fire any of these actions at any time: drop the frame at
@@ -74,24 +75,25 @@ after it.
 --------
 
 The size was cut until each configuration ran in well under five minutes,
-except replay_power_on, which needs three resets and is given 50 minutes.
-The table below gives the three configurations that ``make model`` runs.
+except replay_power_on and replay_three_resets, which need three resets and
+are given 50 and 60 minutes. The table below gives the four configurations
+that ``make model`` runs.
 
-==============================  ==============  ==============  =====================
-Parameter                       replay_writes   replay_reads    replay_power_on
-==============================  ==============  ==============  =====================
-Sequence space                  4 (wraps)       4 (wraps)       4 (wraps)
-Frames unacknowledged           2               2               2
-Frames in flight per direction  2               1               1
-Sessions                        4               4               8
-Resets                          2               1               3
-Of them core resets             up to 2         up to 1         up to 2, bridge 0 only
-Of them power-ons               up to 2         up to 1         up to 1, bridge 1 only
-Host traffic of bridge 0        writes          reads           completions (4 owed)
-Host traffic of bridge 1        none            completions     reads
-Loss and FCS errors             unbounded       unbounded       unbounded
-Link settles (liveness)         checked         checked         not checked
-==============================  ==============  ==============  =====================
+==============================  ==============  ==============  ======================  ======================
+Parameter                       replay_writes   replay_reads    replay_power_on         replay_three_resets
+==============================  ==============  ==============  ======================  ======================
+Sequence space                  4 (wraps)       4 (wraps)       4 (wraps)               4 (wraps)
+Frames unacknowledged           2               2               2                       2
+Frames in flight per direction  2               1               1                       1
+Sessions                        4               4               8                       8
+Resets                          2               1               3                       3
+Of them core resets             up to 2         up to 1         up to 2, bridge 0 only  up to 3, bridge 0 only
+Of them power-ons               up to 2         up to 1         up to 1, bridge 1 only  none
+Host traffic of bridge 0        writes          reads           completions (4 owed)    completions (4 owed)
+Host traffic of bridge 1        none            completions     reads                   reads
+Loss and FCS errors             unbounded       unbounded       unbounded               unbounded
+Link settles (liveness)         checked         checked         not checked             checked
+==============================  ==============  ==============  ======================  ======================
 
 In replay_power_on the reading bridge 1 holds the higher MAC_SRC, so that
 after its power-on it answers bridge 0's INIT from the INIT state. Its far
@@ -99,9 +101,16 @@ host keeps the completions of reads from earlier sessions over bridge 0's
 core resets, as a host holds a completion that the fabric has not yet
 returned. Its liveness pass proved about 4,000 of its 98 million states a
 second, so that configuration checks the safety properties only and leaves
-the settling of the link to the other two.
+the settling of the link to the other three.
 
-Both bridges send data frames in both configurations (writes are answered by
+replay_three_resets lets bridge 1 read over three core resets of bridge 0,
+all of which can fall within one link start. Bridge 0's host can hold one
+completion from each of the four link periods, so it owes up to four. With
+room for three, the run stopped on the model's host queue bound at 2.9
+million states, in a trace of four reads whose completions were all still
+held.
+
+Both bridges send data frames in every configuration (writes are answered by
 ACKs, reads by completions), so ACKs travel piggybacked and in control
 frames. Session values are rotated so that bridge 0 always holds session 0,
 and the ghost stream generations are shifted down to the oldest one still
@@ -115,17 +124,18 @@ referenced. Neither step changes what the protocol can see.
 * Time is not modelled. ACK_DELAY, REPLAY_TIMEOUT and INIT_INTERVAL are
   nondeterministic, so every ordering of timer events is covered, but no
   throughput or latency figure follows.
-* Reads run over more than one reset only in replay_power_on, where only
-  bridge 0 is reset and only bridge 1 powers on. Reads over resets of both
-  ends, and over three core resets, are not checked in a passing
-  configuration (section 6 gives the open case that three core resets
-  reach).
+* Reads run over more than one reset only in replay_power_on and
+  replay_three_resets. In both only bridge 0 is reset, and only bridge 1
+  powers on (replay_power_on). Reads over resets of both ends, over a
+  power-on together with three core resets, and over more than three resets
+  are not checked.
 * A power-on is taken to last longer than a fabric round trip. A shorter
   one, which leaves frames of the old link in flight, is not checked.
 * Eth resets are not modelled beyond their effect, which is loss.
 * Wrong-address frames are not modelled (they are discarded like losses).
-* The session wraps after 4 values (8 in replay_power_on). A stale
-  completion that outlives three link starts is not covered.
+* The session wraps after 4 values (8 in replay_power_on and
+  replay_three_resets). A stale completion that outlives three link starts
+  is not covered.
 
 3. Tag pipeline model
 =====================
@@ -229,20 +239,25 @@ unfair schedules that avoid the good state forever.
 5. Results
 ==========
 
-The table below gives the runs of ``make model`` on 4 threads (15-core
-machine, shared with a flow run). Times include the liveness pass and vary
-by about 15 s between runs on an idle machine.
+The table below gives one run of ``run.sh`` on 4 threads (15-core machine,
+shared with a flow run), with the present rule 5 of section 7.1 in the
+replay model. Times include the liveness pass and vary by about 15 s between
+runs on an idle machine. Memory is the peak resident size of the checker.
 
-===============  ============  ============  ========  ========
-Configuration    States        Rules fired   Time      Result
-===============  ============  ============  ========  ========
-replay_writes    3,450,790     18,687,060    145 s     pass
-replay_reads     2,140,978     9,792,825     75 s      pass
-replay_power_on  99,038,830    466,693,322   1,063 s   pass
-tag_pipeline     102,591       427,796       3 s       pass
-===============  ============  ============  ========  ========
+===================  ============  ============  ========  ======  ========
+Configuration        States        Rules fired   Time      Memory  Result
+===================  ============  ============  ========  ======  ========
+replay_writes        3,266,056     17,716,104    104 s     0.3 GB  pass
+replay_reads         2,140,978     9,792,825     60 s      0.1 GB  pass
+replay_power_on      98,964,654    466,370,412   909 s     6.9 GB  pass
+replay_three_resets  39,664,854    183,436,459   1,677 s   2.9 GB  pass
+tag_pipeline         102,591       427,796       3 s       0.0 GB  pass
+===================  ============  ============  ========  ======  ========
 
-replay_power_on needs 7.3 GB of memory.
+replay_three_resets explores its states in 322 s and spends the rest in the
+liveness pass. replay_power_on is checked for safety only (section 2.2).
+The run of ``run.sh --faults`` made alongside ended every fault of section 6
+in its counterexample, each within 13 s and 0.1 GB.
 
 During the cuts, the symmetric model with writes and reads from both hosts,
 two frames in flight and two resets passed 35 million states without
@@ -252,37 +267,39 @@ reads configuration was given one frame in flight and one reset.
 6. Planted faults
 =================
 
-``run.sh --faults`` removes one check at a time from the passing models,
-runs the link start rule as first written, and runs the open case of
-section 7.2. The four replay link start faults run in the writes
-configuration with one frame in flight per direction, the zero step in the
-replay_power_on configuration, and the open case in a reads configuration
-of bridge 1 over three core resets of bridge 0 with 8 sessions and no
-power-on. Every fault is caught, and the open case still ends in its
-counterexample. The state count at which a safety counterexample is found
-depends on thread timing. A liveness counterexample is found after the whole
-state space has been explored, so its count is fixed.
+``run.sh --faults`` removes one check at a time from the passing models and
+runs the link start rule as first written. The four replay link start faults
+run in the writes configuration with one frame in flight per direction, the
+zero step in the replay_power_on configuration, and the repeated answer to
+an INIT of the answering end's own session in the replay_three_resets
+configuration. Every fault is caught. The state count at which a safety
+counterexample is found depends on thread timing. The range given for the
+own session answered again covers eight runs of that fault. A liveness
+counterexample is found after the whole state space has been explored, so
+its count is fixed. These counts are those of the model with rule 5 as it
+now stands (section 7.1), which reaches fewer states than its first form.
 
 =====================  =============================  ===========  ========================================
 Fault                  Change                         States       Result
 =====================  =============================  ===========  ========================================
 No session check       completion session not         30k to 40k   completion of a read from before the
                        compared with the bridge's                  restart accepted
-Old start rule         the higher end in INIT         155,656      liveness: both ends wait in INIT with
+Old start rule         the higher end in INIT         148,080      liveness: both ends wait in INIT with
                        answers only its own session,               different sessions
                        ANSWER goes up on any frame,
                        INIT_ACK of another start
                        ignored, no power-on
-Answer any INIT        the higher end in INIT         472,026      liveness: both ends wait in INIT with
+Answer any INIT        the higher end in INIT         449,130      liveness: both ends wait in INIT with
 removed                answers only its own session                different sessions
 Answer session check   ANSWER goes up on a frame of   14k to 76k   ack outside the window of
 removed                any session                                 unacknowledged frames
 Zero step              a powered-on end answers from  260k to      completion of a read from before the
                        its cleared session            330k         restart accepted
-Three resets (open     three core resets of bridge 0  105k to      ack outside the window of
-case)                  during one start, rules as     166k         unacknowledged frames
-                       they stand
-Back to INIT removed   an INIT_ACK of another start   487,634      liveness: one end up, the other
+Own session answered   an INIT of the answering       105k to      ack outside the window of
+again                  end's own session is           296k         unacknowledged frames
+                       answered again with the same
+                       session, no restart
+Back to INIT removed   an INIT_ACK of another start   464,738      liveness: one end up, the other
                        is ignored in UP and ANSWER                 answering for good
 No bypass              S2 uses the S1 read even       90 to 296    invariant ``no lost update`` fails
                        when the previous cycle wrote
@@ -295,7 +312,7 @@ No bypass              S2 uses the S1 read even       90 to 296    invariant ``n
 7.1 Link start
 --------------
 
-The rules below pass in both replay configurations. Each counterexample of
+The rules below pass in every replay configuration. Each counterexample of
 the first model, with resets only while the link was up, became a testbench
 case (section 8). The traces with resets during a link start are described
 in section 7.2.
@@ -315,9 +332,11 @@ in section 7.2.
    session of the INIT it answers in bits 7:4. A bridge in INIT adopts only an
    INIT_ACK whose echo equals its own session. Any other INIT_ACK is a stale
    repeat and is ignored (case TB-R1).
-5. An INIT received while answering (before the first frame without INIT)
-   is answered again with the same session, without a new restart, session
-   step or read abort.
+5. An INIT of another session received while answering (before the first
+   frame without INIT) is answered again with the same session, without a
+   new restart, session step or read abort. An INIT of the bridge's own
+   session received while answering is answered as a new start under
+   rule 3, and the bridge stays in ANSWER and sends INIT_ACK at once.
 6. A bridge in INIT discards every frame without INIT, including its ack
    and NAK fields. A bridge in ANSWER moves up on the first frame of its own
    session without INIT and then processes that frame in full. It discards a
@@ -376,14 +395,21 @@ bridge 0's host returns the held completion into a new read of session s.
 With rule 3 as it stands, bridge 1 steps from the INIT's session s+1 to s+2
 and drops the completion.
 
-Three core resets of bridge 0 within one start reach a case that these
-rules leave open. Bridge 0 adopts bridge 1's answer (session s+1) and is
-reset before bridge 1 has left ANSWER, so its next INIT carries s+1, and
-bridge 1 answers it again with the echo s+1 (rule 5). Bridge 0 adopts and
-bridge 1 goes up. After a third reset a repeat of that INIT_ACK, still in
-flight, reaches bridge 0 in INIT, and its echo equals bridge 0's session, so
-bridge 0 adopts it and restarts its sequence numbers while bridge 1 does not.
-The model then reports an acknowledgement outside the window.
+Three core resets of bridge 0 within one start broke the first form of
+rule 5, under which every INIT in ANSWER was answered again with the same
+session. Bridge 0 adopts bridge 1's answer (session s+1) and is reset before
+bridge 1 has left ANSWER, so its next INIT carries s+1, and bridge 1 answers
+it again with the echo s+1. Bridge 0 adopts and bridge 1 goes up. After a
+third reset a repeat of that INIT_ACK, still in flight, reaches bridge 0 in
+INIT, and its echo equals bridge 0's session, so bridge 0 adopts it and
+restarts its sequence numbers while bridge 1 does not. The model then
+reports an acknowledgement outside the window (fault "Own session answered
+again" of section 6).
+
+Rule 5 now answers an INIT of the bridge's own session in ANSWER as a new
+start. Bridge 1 restarts and answers with session s+2 and echo s+1, so
+bridge 0 adopts s+2, and no INIT_ACK still in flight echoes s+2.
+replay_three_resets passes with it, liveness included (section 5).
 
 7.3 Tag pipeline
 ----------------
@@ -464,5 +490,5 @@ TB-T2    One sub-request of 64 bytes answered by two           Both completions 
 TB-R2 and TB-R1 exercise rules 4, 5 and 7, and TB-R5 the answer to an INIT
 of another session in the INIT state. TB-R6 covers the session taken by a
 powered-on end (:doc:`interface`, section 4.5), the stale completion trace
-of section 7.2. The other traces of section 7.2, the open case among them,
-have no testbench case yet.
+of section 7.2. The other traces of section 7.2, the three-reset trace
+among them, have no testbench case yet.

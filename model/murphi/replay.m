@@ -25,6 +25,7 @@ const
   ANSWER_SESSION  : 1;  -- ANSWER goes up only on its own session
   FOREIGN_ACK     : 1;  -- an INIT_ACK of another start sends back to INIT
   CLEARED_STEP    : 1;  -- a powered-on end answers from the INIT's session
+  ANSWER_OWN_NEW  : 1;  -- ANSWER starts anew on an INIT of its own session
 
   -- 1: any of the resets may be a power-on
   POWER_ON        : 1;
@@ -357,10 +358,15 @@ begin
   normalise(n);
 end;
 
+-- An INIT of its own session reaches an end in ANSWER from a far end that
+-- adopted the answer and was reset since. It is answered as a new start,
+-- because a repeated answer would echo the far end's session, and a copy
+-- still in flight after a further reset of that end would be adopted.
 procedure answer_init(n : node_t; f : frame_t);
 var base : session_t;
 begin
-  if bridge[n].phase = P_ANSWER then
+  if bridge[n].phase = P_ANSWER
+     & (ANSWER_OWN_NEW = 0 | f.session != bridge[n].session) then
     -- a repeated INIT of the same start: answer again, same session
     bridge[n].echo := f.session;
   else

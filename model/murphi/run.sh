@@ -5,8 +5,8 @@
 #
 # usage: run.sh [--faults]
 #   without options every configuration must pass
-#   --faults runs the planted faults and the open case, each of which must
-#   end in a counterexample
+#   --faults runs the planted faults, each of which must end in a
+#   counterexample
 
 set -u
 
@@ -24,6 +24,10 @@ for tool in rumur cc timeout; do
     exit 1
   fi
 done
+if [ ! -x /usr/bin/time ]; then
+  echo "FAIL: /usr/bin/time not found (apt-get install time)"
+  exit 1
+fi
 
 passed=0
 failed=0
@@ -60,11 +64,13 @@ check() {
     return
   fi
 
-  local start end status
+  # peak resident memory of the checker, also when the limit stops it
+  local start end status memory
   start=$(date +%s)
-  timeout "$limit" "$work/$name" > "$log" 2>&1
+  /usr/bin/time -f '%M' -o "$work/$name.time" timeout "$limit" "$work/$name" > "$log" 2>&1
   status=$?
   end=$(date +%s)
+  memory=$(tail -1 "$work/$name.time" | awk '/^[0-9]+$/ { printf "%.1f GB", $1 / 1048576 }')
 
   local states
   states=$(grep -Eo '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' "$log" | tail -1 | sed 's/^[[:space:]]*//')
@@ -87,7 +93,8 @@ check() {
   fi
 
   local line
-  line=$(printf '%-24s %-15s %-42s %4d s' "$name" "$verdict" "${states:-no state count}" $((end - start)))
+  line=$(printf '%-24s %-15s %-42s %5d s %8s' "$name" "$verdict" "${states:-no state count}" \
+    $((end - start)) "${memory:--}")
   if { [ "$expect" = pass ] && [ "$verdict" = pass ]; } \
      || { [ "$expect" = fail ] && [ "$verdict" = counterexample ]; }; then
     echo "ok   $line"
@@ -106,6 +113,10 @@ check() {
 # states proved about 4,000 a second.
 power_on="READS=1 WRITES=0 REQUESTER=1 RESETS=3 CORE_RESETS=2 POWER_ONS=1 CHANNEL=1 HOST_DEPTH=4 CORE_RESET_AT=0 POWER_ON_AT=1 SESSIONS=8 SETTLE_CHECK=0"
 
+# Reads of bridge 1 over three core resets of bridge 0 during one start. The
+# far host can hold one completion from each of the four link periods.
+three_resets="READS=1 WRITES=0 REQUESTER=1 RESETS=3 CORE_RESETS=3 POWER_ON=0 CHANNEL=1 HOST_DEPTH=4 CORE_RESET_AT=0 SESSIONS=8"
+
 # configurations
 if [ "${1:-}" = "--faults" ]; then
   check replay_no_session_check replay.m fail READS=1 WRITES=0 RESETS=1 CHANNEL=1 HOST_DEPTH=2 CHECK_SESSION=0
@@ -114,12 +125,13 @@ if [ "${1:-}" = "--faults" ]; then
   check replay_no_answer_check  replay.m fail READS=0 WRITES=1 RESETS=2 CHANNEL=1 HOST_DEPTH=3 ANSWER_SESSION=0
   check replay_no_foreign_ack   replay.m fail READS=0 WRITES=1 RESETS=2 CHANNEL=1 HOST_DEPTH=3 FOREIGN_ACK=0
   check replay_zero_step        replay.m fail $power_on CLEARED_STEP=0
-  check replay_three_resets     replay.m fail READS=1 WRITES=0 REQUESTER=1 RESETS=3 CORE_RESETS=3 POWER_ON=0 CHANNEL=1 HOST_DEPTH=3 CORE_RESET_AT=0 SESSIONS=8
+  check replay_answer_again_own replay.m fail $three_resets ANSWER_OWN_NEW=0
   check tag_no_bypass           tag_pipeline.m fail BYPASS=0
 else
   check replay_writes replay.m pass READS=0 WRITES=1 RESETS=2 CHANNEL=2 HOST_DEPTH=3
   check replay_reads  replay.m pass READS=1 WRITES=0 RESETS=1 CHANNEL=1 HOST_DEPTH=2
   limit=3000 check replay_power_on replay.m pass $power_on
+  limit=3600 check replay_three_resets replay.m pass $three_resets
   check tag_pipeline  tag_pipeline.m pass
 fi
 
