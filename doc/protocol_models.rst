@@ -476,6 +476,13 @@ TB-R6    With A's MAC_SRC above the far end's, power on both   A answers the far
          loss. Issue a new read (TC 5) that takes slot k.
          Return the held completion (tag {1, k}) in the next
          frame, then the new one.
+TB-R7    With the link up and the far end sending writes,      A answers the far end's second INIT, which
+         reset the far end's core and let A answer its         carries A's session, as a new start with a
+         INIT. Lose the far end's frames without INIT until    new session. The far end does not adopt the
+         its second core reset, whose INIT carries A's         earlier INIT_ACK repeat, and every write that
+         session. Let the far end adopt and A go up, then      it frames after its last start reaches A's
+         reset the far end a third time and lose its next      host once and in order. Played with A as the
+         INIT.                                                 lower and as the higher end
 TB-T1    Read split into two sub-requests. Answer the first    The sibling slot is freed only after its last
          with Unsupported Request. Return the second           unit is written. A new read reusing the slot at
          sub-request's last completion and, in the next        once returns its own data, never the old bytes.
@@ -490,5 +497,5 @@ TB-T2    One sub-request of 64 bytes answered by two           Both completions 
 TB-R2 and TB-R1 exercise rules 4, 5 and 7, and TB-R5 the answer to an INIT
 of another session in the INIT state. TB-R6 covers the session taken by a
 powered-on end (:doc:`interface`, section 4.5), the stale completion trace
-of section 7.2. The other traces of section 7.2, the three-reset trace
-among them, have no testbench case yet.
+of section 7.2, and TB-R7 the three-reset trace of section 7.2. The other
+traces of section 7.2 have no testbench case yet.
