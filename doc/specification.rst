@@ -906,4 +906,10 @@ fall in windows of a few ns, which the runs hit at a few positions at the
 nominal clock periods. A TLP taken on pcie_rx between the bridge's answer
 to an INIT and its return to UP may travel in a frame that interface 4.5
 lets the restart drop, so the testbench lets such TLPs go missing without
-checking which frame held them.
+checking which frame held them. Case TB-R7 places the far end's third core reset
+by the INIT_ACK period of the rule before the mend, when a repeat of the
+bridge's earlier answer is in flight. Under the present rule no such
+repeat is sent, so a pass does not show by itself that the window was met.
+The case runs at the nominal clock periods, one fabric delay and one seed,
+and the far end's model puts the whole round trip on the bridge's send
+side.

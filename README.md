@@ -24,13 +24,17 @@ good. Commit ae2eb8f adds one more: a bridge powered on while the far end
 kept running answered the far end's INIT from its cleared session and could
 reuse a session of its own from before the power-on, so that a completion
 still owed for a read of that session was taken as a new read's data. It
-now steps from the INIT's session (interface 4.5). The testbench has a test
-for each fault that shows at the ports (TB-R6 for the last), and each of
-them failed on the RTL before its mend; the clear handshake has a formal
-proof, and the replay model covers core resets and a power-on during a link
-start, and reads over two core resets and a power-on. Three core resets of
-one end during one link start leave an open case, which the replay model
-finds (specification 12.1).
+now steps from the INIT's session (interface 4.5). Commit 7150b82 adds a
+third: a far end whose core was reset three times within one link start
+could adopt a stale repeat of the bridge's INIT_ACK and restart its
+sequence numbers alone, so that the posted TLPs of the frames the bridge
+had already accepted were lost. An INIT of the bridge's own session in the
+ANSWER state is now answered as a new start (interface 4.5). The testbench
+has a test for each fault that shows at the ports (TB-R6 and TB-R7 for the
+last two), and each of them failed on the RTL before its mend; the clear
+handshake has a formal proof, and the replay model covers core resets and
+a power-on during a link start, reads over two core resets and a power-on,
+and reads over three core resets of one end.
 
 Run r21 lays out the present RTL (`runs/r21_power_on_session.rst`) and
 stands at its second global route: core_clk -130.7 ps at SS on the
@@ -129,7 +133,7 @@ failing under it.
 | Testbench runs | all pass | 18 of 18 items pass on the present RTL; each new test failed on the RTL before its mend | `.ci/run` on a clean checkout of f743ecd |
 | Mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), control 85.0% (17 of 20) | `.ci/run` on a clean checkout of f743ecd |
 | Coverage, lines and branches | 90% each | 99.0% and 98.8% | `.ci/run` on a clean checkout of f743ecd |
-| Protocol models (replay, tag pipeline) | no error, no deadlock | pass: replay 3.45 M states with writes, 2.14 M with reads, 99.0 M with reads over two core resets and a power-on (safety only), tag pipeline 0.10 M; each of the seven planted faults gives a counterexample, and so does the open three-reset case | `make model` at c24d17b |
+| Protocol models (replay, tag pipeline) | no error, no deadlock | pass: replay 3.27 M states with writes, 2.14 M with reads, 99.0 M with reads over two core resets and a power-on (safety only), 39.7 M with reads over three core resets of one end, tag pipeline 0.10 M; each of the eight planted faults gives a counterexample | `model/murphi/run.sh` with and without `--faults` at c23c1cd |
 | Frame store clear against synchronizer delays | proven, covers reached | pass, prove 279 s, cover 236 s; the same proof fails on the earlier RTL | `make formal` at 70106c9 |
 
 ## Tools
@@ -137,7 +141,7 @@ failing under it.
 The project needs the installed `signoff` command (its sign-off; only
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts at
 `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, Verilator 5,
-Icarus Verilog, Python 3 with pytest, rumur for `make model`, and SymbiYosys
+Icarus Verilog, Python 3 with pytest, rumur and GNU time for `make model`, and SymbiYosys
 with Z3 for `make formal`.
 
 ## Use
