@@ -8,8 +8,9 @@ source [file join [file dirname [info script]] setup.tcl]
 # the instance count (about 160,000 with taps, hold and tree buffers) to
 # over 40 GB in its first iteration, so the database is read alone, the
 # thread count is fixed for repeatable results, and the machine needs swap
-# space beside its 47 GB.
-set route_threads 10
+# space beside its 47 GB. Fourteen threads keep the route, about three hours
+# at ten, within a working session together with the stages before it.
+set route_threads 14
 set_thread_count $route_threads
 read_db $pnr_dir/5_1b_grt.odb
 read_guides $pnr_dir/5_1b_grt.guide
