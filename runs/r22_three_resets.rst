@@ -1,0 +1,129 @@
+=====================================================================
+r22: the RTL with the three-reset rule, to the detailed route
+=====================================================================
+
+Scope
+=====
+
+r22 runs the committed flow from synthesis on commit 7150b82, whose RTL
+adds to r21's two mends a third: an INIT of the bridge's own session in the
+ANSWER state is answered as a new start (link control, two terms of the
+answer decode). It is the layout of the RTL that holds the function mends,
+the power-on session rule and the three-reset rule, on a new build folder
+from a clean start. The flow's scripts are r21's, at eight threads, except
+that the detailed route runs at 14 threads instead of 10 (commit 40e103a),
+so that the route and the stages before it fit one working session.
+
+Stage times
+===========
+
+The table gives the wall-clock time of each stage on this machine (15
+cores, 47 GB and 24 GB of swap), with CI and model runs beside it for part
+of the time.
+
+.. code-block:: text
+
+   stage                              start    minutes
+   synthesis                          14:17       8
+   floorplan, macros, pins, grid      14:25       3
+   global placement, scan chains      14:28       5
+   detailed placement and repair      14:33       7
+   clock trees, scan order            14:40      14
+   tree repair (hold)                 14:54      20
+   first global route and repair      15:14      42
+   second global route and repair     15:56      50
+   detailed route (14 threads)        16:46     158
+
+Placement, trees and first global route
+=======================================
+
+.. code-block:: text
+
+   Stage       core_clk WNS  eth_clk WNS  TNS (ps)    Hold SS / FF   Other
+   synthesis        n/a          n/a          n/a       n/a          127,042 cells (r21 127,056), 30,076 um2 with the SRAMs
+   3_dpl            +0.4        +375.5          0.0     +16.2 / -1.6   33,685 um2
+   4_cts            +1.8        +114.2          0.0     +19.8 / +4.9   11,073 hold buffers, 35,578 um2
+   5_1 repaired   -258.6         +98.6       -7,150      -8.1 / -37.0  1,579 hold buffers, 36,023 um2, overflow 430
+
+The mend adds no cells to speak of at synthesis (14 fewer than r21).
+Placement meets the setup bar (-44 ps). The first global route and its
+repair end 108 ps behind r21's (-150.7 ps, TNS -4,151 ps) with a quarter of
+its hold buffers (1,579 against 6,379), and hold is left failing at FF for
+the second round, as on r20.
+
+Second global route (5_1b)
+==========================
+
+.. code-block:: text
+
+   5_1b                              fresh route    after pass 1    after pass 2    r21 after pass 2
+   core_clk setup WNS (ps)              -265.4          -123.3          -112.5          -130.7
+   setup TNS (ps)                      -10,142          -3,289          -2,075          -2,958
+   core_clk hold SS / FF (ps)        -14.8 / -36.6   +19.4 / -7.7    +27.9 / +7.6    +23.9 / -6.4
+   eth_clk setup WNS (ps)               +113.3          +113.3           +98.7          +112.9
+   path delay max (ps)                    +7.3            +7.9           -43.1           +54.3
+   overflow                                367             356             363             313
+
+Pass 1 added 1,028 buffers on 789 nets for slew and long wires and 768
+hold buffers, pass 2 16 buffers and 120 hold buffers; standard-cell area
+is 36,301 um2. Setup is 18 ps better than r21's at the same point, hold is
+met at SS and FF, and the one max-delay miss is scan_out[25] from
+u_frame_store/storage[16][140] (-43.1 ps; r20 had the same port at
+-29.2 ps here and -7.1 ps on its final database).
+
+The worst core_clk path runs from u_reorder/skid_beat[1][0] to reorder
+SRAM ram2's write data: an OA222x2 drives 52.1 fF at 437.5 ps of slew into
+an INVx2 that takes 250 ps, the same kind of net round the SRAM row that
+r21's record describes. The next paths run from u_reorder/return_select
+to the pcie_tx skid and data registers (-71.6 and -65.4 ps).
+
+The core_clk port registers spread 56.8 ps at SS before the leaf moves,
+12 leaves were moved, and they spread 47.4 ps on the fresh route and
+48.1 ps after the repair (limit 44.4 ps; r21 85.8 ps, r20 57.0 ps).
+
+Detailed route
+==============
+
+The one detailed route ran at 14 threads, iterations 0 to 8, in 2 hours
+22 minutes of routing after 13 minutes of pin access (r20: 2 hours 54
+minutes at 10 threads, 18 of them pin access), at a peak of 47.8 GB with up to 13 GB in swap:
+
+.. code-block:: text
+
+   iteration   kind              minutes   violations after   r20 (same iteration)
+   0           every net             37          67,443            66,667
+   1           every net             44          14,002            13,583
+   2           every net             30          11,930            11,723
+   3           near violations       15           1,132             1,244
+   4           near violations        4             440               314
+   5           near violations        3             320               143
+   6           near violations        3             210               107
+   7           near violations        2             165                47
+   8           guides tiles           4             155                 3
+
+The route left 155 violations where r20 left 3: 26 shorts, 12 metal
+spacing, 87 end-of-line keep-out, 23 end-of-line spacing and 7 cut
+spacing markers. Every one lies in one spot of 30 by 20 um at x 40 to 70
+um, y 160 to 180 um, 109 of them in the 10 um square at x 50 to 60, y 160
+to 170, mostly on M2 (77) and M3 (37). The nets are the reorder unit's
+s1_select and local nets and the tag_received_dw and tag_start_dw buses
+between the tag table and the reorder unit. It is the place of r20's three
+M3 spacing markers (x 51.1 um, y 162.6 to 163.6 um), so the same crowding
+of the reorder unit's select logic beside the tag table, which iterations
+3 to 8 did not clear this time. The antenna check finds no violation and
+every supply pin is connected.
+
+The route needs a repair of that spot before the layout can pass the
+routing and DRC checks: either an incremental detailed route of the spot on
+the routed database, with the cells there spread first, or a placement
+keep-out of lower density over it ahead of the second global route.
+Neither was run in this session.
+
+Not done
+========
+
+The repair of the route's one crowded spot; the extraction, threshold
+swaps, fill and GDS of r22 as far as this record names them; and the
+whole sign-off of its final layout (``make signoff``), which the layout
+of the present RTL still needs. The slew count and the port registers'
+figures on the routed database were not read.

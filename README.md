@@ -36,12 +36,17 @@ handshake has a formal proof, and the replay model covers core resets and
 a power-on during a link start, reads over two core resets and a power-on,
 and reads over three core resets of one end.
 
-Run r21 lays out the present RTL (`runs/r21_power_on_session.rst`) and
-stands at its second global route: core_clk -130.7 ps at SS on the
-router's own routes after the repair (TNS -2,958 ps), hold -6.4 ps at FF
-before the swap stage, overflow 313, and the core_clk port registers
-spread 85.8 ps (limit 44.4). Its detailed route, final stages and whole
-sign-off are still to run.
+Run r22 lays out the present RTL (`runs/r22_three_resets.rst`) from a
+clean build folder. At its second global route it reads core_clk -112.5 ps
+at SS on the router's own routes after the repair (TNS -2,075 ps), hold
+met at SS (+27.9 ps) and FF (+7.6 ps), scan_out[25] -43.1 ps against its
+max delay, overflow 363, and the core_clk port registers spread 48.1 ps
+(limit 44.4). Its detailed route (14 threads, 2 hours 35 minutes) left
+155 violations, 26 of them shorts, all in one spot of 30 by 20 um where the
+reorder unit's select logic meets the tag table's buses (r20 left 3 at
+the same place). That spot needs a repair before the routing and DRC
+checks can pass. The stages after the route and the whole sign-off have
+not run on r22.
 
 The RTL comparison (rtl) that failed on r20's final layout passes on each
 of r20's databases up to the swap stage (placement to 5_3_eco), and on the
@@ -50,7 +55,7 @@ times the time-outs (`patience = 12`, 995 s). The final database differs
 from 5_3_eco only by its filler cells.
 
 The figures below, and those of the table, are r20's, on the RTL of
-70106c9 without the power-on mend.
+70106c9 without the power-on and three-reset mends.
 
 Run r20 lays out the RTL of 70106c9 from synthesis to GDS with the
 committed flow (`runs/r20_function_mends.rst`). Its detailed route of nine iterations
@@ -127,12 +132,12 @@ failing under it.
 | Routing on M1 to M7 | no violation, no open, no short | r20: 3 markers, M3 spacing to VSS at one place in the reorder unit, no open net, no short (open) | r20, `signoff run --only` at b430692 |
 | DRC, LVS | clean | r20: DRC passes (3 of 3 items, 180 of 900 windows), LVS passes (7 of 7 items) | r20, `signoff run --only` at b430692 |
 | IR drop, power | 3%; at TT on the bench workload | 0.98% on VDD (6.9 mV), 0.96% on VSS; 87.9 mW | r20, `signoff run --only` at b430692 |
-| Egress line rate (`bench_egress_util_pct`) | at least 99% | 99.99% | `.ci/run` on a clean checkout of f743ecd |
-| Ingress line rate (`bench_ingress_util_pct`) | at least 99% | 99.71% | `.ci/run` on a clean checkout of f743ecd |
-| Completion latency, last reorder write to pcie_tx | at most 10 core cycles | 8.6 to 9.3 cycles | `.ci/run` on a clean checkout of f743ecd |
-| Testbench runs | all pass | 18 of 18 items pass on the present RTL; each new test failed on the RTL before its mend | `.ci/run` on a clean checkout of f743ecd |
-| Mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), control 85.0% (17 of 20) | `.ci/run` on a clean checkout of f743ecd |
-| Coverage, lines and branches | 90% each | 99.0% and 98.8% | `.ci/run` on a clean checkout of f743ecd |
+| Egress line rate (`bench_egress_util_pct`) | at least 99% | 99.99% | `.ci/run` on a clean checkout of 40e103a |
+| Ingress line rate (`bench_ingress_util_pct`) | at least 99% | 99.71% | `.ci/run` on a clean checkout of 40e103a |
+| Completion latency, last reorder write to pcie_tx | at most 10 core cycles | 8.6 to 9.3 cycles | `.ci/run` on a clean checkout of 40e103a |
+| Testbench runs | all pass | 18 of 18 items pass on the present RTL; each new test failed on the RTL before its mend | `.ci/run` on a clean checkout of 40e103a |
+| Mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), control 85.0% (17 of 20) | `.ci/run` on a clean checkout of 40e103a |
+| Coverage, lines and branches | 90% each | 99.0% and 98.8% | `.ci/run` on a clean checkout of 40e103a |
 | Protocol models (replay, tag pipeline) | no error, no deadlock | pass: replay 3.27 M states with writes, 2.14 M with reads, 99.0 M with reads over two core resets and a power-on (safety only), 39.7 M with reads over three core resets of one end, tag pipeline 0.10 M; each of the eight planted faults gives a counterexample | `model/murphi/run.sh` with and without `--faults` at c23c1cd |
 | Frame store clear against synchronizer delays | proven, covers reached | pass, prove 279 s, cover 236 s; the same proof fails on the earlier RTL | `make formal` at 70106c9 |
 
