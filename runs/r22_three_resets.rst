@@ -108,16 +108,20 @@ um, y 160 to 180 um, 109 of them in the 10 um square at x 50 to 60, y 160
 to 170, mostly on M2 (77) and M3 (37). The nets are the reorder unit's
 s1_select and local nets and the tag_received_dw and tag_start_dw buses
 between the tag table and the reorder unit. It is the place of r20's three
-M3 spacing markers (x 51.1 um, y 162.6 to 163.6 um), so the same crowding
-of the reorder unit's select logic beside the tag table, which iterations
-3 to 8 did not clear this time. The antenna check finds no violation and
+M3 spacing markers (x 51.1 um, y 162.6 to 163.6 um). On the routed
+database the 600 um2 of the spot hold 2,631 cells of 354 um2 (59%
+of the area, taps aside), 1,625 of the completion builder and 958 of the
+reorder unit, well clear of the SRAM row (y up to 86 um) and the tag table
+(x up to 16 um). It is the crossing of the reorder unit's select logic
+with the completion builder's data path, which iterations 3 to 8 did not
+clear this time. The antenna check finds no violation and
 every supply pin is connected.
 
 The route needs a repair of that spot before the layout can pass the
 routing and DRC checks: either an incremental detailed route of the spot on
 the routed database, with the cells there spread first, or a placement
 keep-out of lower density over it ahead of the second global route.
-Neither was run in this session.
+Neither has been run.
 
 Not done
 ========
