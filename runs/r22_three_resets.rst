@@ -123,6 +123,33 @@ the routed database, with the cells there spread first, or a placement
 keep-out of lower density over it ahead of the second global route.
 Neither has been run.
 
+Routed timing and threshold swaps
+=================================
+
+Extraction (OpenRCX) took 7 minutes and the swap stage 12. On the routed
+database, before the swaps:
+
+.. code-block:: text
+
+   SS unless stated              5_1b after pass 2   routed, OpenRCX   r20 routed
+   core_clk setup WNS (ps)            -112.5             -154.6          -127.6
+   setup TNS (ps)                     -2,075            -8,029.3        -4,718.8
+   failing setup endpoints             n/a                 240             167
+   core_clk hold SS / FF (ps)      +27.9 / +7.6        +19.9 / -4.2     +6.3 / -3.4
+   eth_clk setup WNS (ps)              +98.7              +123.6          +157.5
+   scan_out max delay (ps)             -43.1               -45.1           -40.3
+
+The route cost 42 ps of setup against the second global route (r20: 6
+ps). The worst paths are those of the second global route: u_reorder
+skid_beat[1][0] to reorder SRAM ram2's write data (-154.6 ps), and
+u_reorder/return_select[2] to the pcie_tx skid and data registers (-135.7
+and -125.0 ps). The swap stage held 33,827 cells on 43,871 hold paths
+under 15 ps out of the setup swaps, repaired against 240 failing
+endpoints, swapped 139 cells to slower flavours for hold (310 failing
+endpoints in the first round, 8 in the second) and 49 drivers for slew
+(122 pins over the limit before, 66 after), 379 cells in all with no wire
+changed. The SLVT share went from 18.8% to 19.0%.
+
 Not done
 ========
 
