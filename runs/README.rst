@@ -36,7 +36,7 @@ r18    34d6a34        GDS              -75.1 / 178.8    -2,573       +0.4 FF   4
 r19    34d6a34        GDS              -47.7 / 179.3    -892         +2.2 FF   445       26      36,402     n/a
 r20    70106c9        GDS              -62.1 / 157.5    -709         +2.1 FF   359       3       36,438     163,741
 r21    ae2eb8f        global route     -130.7 / 112.9   -2,958       -6.4 FF   313       n/a     36,420     n/a
-r22    7150b82        detailed route   -112.5 / 98.7    -2,075       +7.6 FF   363       155     36,301     n/a
+r22    7150b82        GDS              -76.7 / 123.6    -1,763       +1.9 FF   363       155     36,301     n/a
 =====  =============  ===============  ===============  ===========  ========  ========  ======  =========  =========
 
 Area is standard-cell area, macros excluded (11,324 um2 for the nine SRAMs).
@@ -102,10 +102,10 @@ max delay by 7.1 ps.
 r21's timing is that of its second global route after the repair's second
 pass, with the flow's stages of b430692 (commit ae2eb8f for synthesis, the
 RTL with the power-on session rule); its detailed route has not run.
-r22's timing is likewise that of its second global route after the
-repair's second pass, on the RTL with the three-reset rule; its DRC figure
-is the detailed route's own count after iteration 8, and its extraction,
-swaps and final stage had not run when the record was written.
+r22's timing is that of its final database in the flow's view, after the
+threshold swaps, on the RTL with the three-reset rule; its overflow is
+that of its second global route, and its DRC figure the detailed route's
+own count after iteration 8.
 
 Records:
 
@@ -150,8 +150,8 @@ Records:
   rule, to its second global route; the RTL comparison of r20's layout
   stage by stage, and the sign-off's patience.
 - ``r22_three_resets.rst``: r22, the RTL with the three-reset rule, from
-  a clean build to the detailed route at 14 threads, the stage times, and
-  the one spot that the route left with 155 violations.
+  a clean build to GDS with the detailed route at 14 threads, the stage
+  times, and the one spot that the route left with 155 violations.
 - ``r04_placer_repair.rst``: why the placer's own repair was made virtual,
   and the placed figures of r05, whose global placement was neither timing-
   nor routability-driven.

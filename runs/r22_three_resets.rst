@@ -1,5 +1,5 @@
 =====================================================================
-r22: the RTL with the three-reset rule, to the detailed route
+r22: the RTL with the three-reset rule, to GDS
 =====================================================================
 
 Scope
@@ -33,6 +33,9 @@ of the time.
    first global route and repair      15:14      42
    second global route and repair     15:56      50
    detailed route (14 threads)        16:46     158
+   extraction                         19:25       7
+   threshold swaps                    19:33      12
+   fill, final report, GDS            19:45      11
 
 Placement, trees and first global route
 =======================================
@@ -150,11 +153,34 @@ endpoints in the first round, 8 in the second) and 49 drivers for slew
 (122 pins over the limit before, 66 after), 379 cells in all with no wire
 changed. The SLVT share went from 18.8% to 19.0%.
 
+Final database
+==============
+
+Fill and the final database took 4 minutes, the final extraction and
+report 2 and the GDS 5; the flow ended at 19:56, 5 hours 39 minutes after
+synthesis started. The final database reads, at SS in the flow's view:
+
+.. code-block:: text
+
+   final (after swaps)           r22          r20
+   core_clk setup WNS (ps)      -76.7        -62.1
+   setup TNS (ps)             -1,763.3       -708.9
+   core_clk hold SS / FF (ps)  +19.9 / +1.9  +14.1 / +2.1
+   eth_clk setup WNS (ps)      +123.6       +157.5
+   scan_out max delay (ps)      -11.1         -7.1
+
+93 core_clk endpoints fail setup. The worst path runs from
+u_reorder/skid_beat[1][0] to reorder SRAM ram2's write data (-76.7 ps); the others run from
+u_reorder/return_select[1] and [2] to the pcie_tx data and skid registers
+(-73.9 ps and less), and the one max-delay miss is scan_out[25] from
+u_frame_store/storage[16][140]. 892,012 fillers were placed, and
+standard-cell area is 36,301 um2.
+
 Not done
 ========
 
-The repair of the route's one crowded spot; the extraction, threshold
-swaps, fill and GDS of r22 as far as this record names them; and the
-whole sign-off of its final layout (``make signoff``), which the layout
-of the present RTL still needs. The slew count and the port registers'
-figures on the routed database were not read.
+The repair of the route's one crowded spot, and the whole sign-off of
+r22's final layout (``make signoff``), which the layout of the present
+RTL still needs. No sign-off check has run on r22's layout, and the slew
+count at every corner, the port registers' spread and the hold buffers'
+share on the routed database were not read.

@@ -36,17 +36,17 @@ handshake has a formal proof, and the replay model covers core resets and
 a power-on during a link start, reads over two core resets and a power-on,
 and reads over three core resets of one end.
 
-Run r22 lays out the present RTL (`runs/r22_three_resets.rst`) from a
-clean build folder. At its second global route it reads core_clk -112.5 ps
-at SS on the router's own routes after the repair (TNS -2,075 ps), hold
-met at SS (+27.9 ps) and FF (+7.6 ps), scan_out[25] -43.1 ps against its
-max delay, overflow 363, and the core_clk port registers spread 48.1 ps
-(limit 44.4). Its detailed route (14 threads, 2 hours 35 minutes) left
-155 violations, 26 of them shorts, all in one spot of 30 by 20 um where the
-reorder unit's select logic meets the tag table's buses (r20 left 3 at
-the same place). That spot needs a repair before the routing and DRC
-checks can pass. The stages after the route and the whole sign-off have
-not run on r22.
+Run r22 lays out the present RTL from a clean build folder to GDS
+(`runs/r22_three_resets.rst`). Its final database reads core_clk -76.7 ps
+at SS on 93 endpoints (TNS -1,763 ps), hold +1.9 ps at FF and +19.9 ps at
+SS, eth_clk +123.6 ps, and scan_out[25] -11.1 ps against its max delay,
+in the flow's view. The core_clk port registers spread 48.1 ps at the
+second global route (limit 44.4). Its detailed route (14 threads, 2 hours
+35 minutes) left 155 violations, 26 of them shorts, all in one spot of 30
+by 20 um where the completion builder's data path crosses the reorder
+unit's select logic (r20 left 3 at the same place). That spot needs a
+repair before the routing and DRC checks can pass. No sign-off check has
+run on r22's layout, and its whole sign-off is still to run.
 
 The RTL comparison (rtl) that failed on r20's final layout passes on each
 of r20's databases up to the swap stage (placement to 5_3_eco), and on the
