@@ -176,11 +176,86 @@ u_reorder/return_select[1] and [2] to the pcie_tx data and skid registers
 u_frame_store/storage[16][140]. 892,012 fillers were placed, and
 standard-cell area is 36,301 um2.
 
+Repair of the route's spot (not landed)
+=======================================
+
+Two repairs of the spot were tried on r22's route database in a build
+folder of their own, beside the whole sign-off below, with seven threads.
+Both spread the 711 cells of the spot (x 46.6 to 64.4 um, y 160.6 to
+173.6 um, the markers' boxes grown by 2 um) by one site of padding on
+either side and legalised them: 248 cells moved, at most 0.81 um. The
+wires of the 886 nets of the moved cells and of the markers were taken
+off, and those nets routed again, globally and in detail.
+
+- First try: the incremental global route was started on the attached
+  wires. After the spreading only 57,483 of the block's 155,353 routed
+  nets still had a wire, and the detailed router's first iteration went
+  over the whole block (22.5 GB at 7 minutes, no 10% mark yet, with the
+  sign-off's 17.7 GB beside it). Stopped.
+- Second try (``flow/eco/spot_repair.py``): every wire detached before
+  the global router started, and the 154,467 nets not routed again held as
+  special wiring of the same 3,463,754 shapes, with their guides set
+  aside. Pin access took 13 minutes; the router then routed only the 886
+  nets, but reported 11,751 violations after iteration 0, 8,433 after 1
+  and 8,163 after 2, shorts and end-of-line markers on M2 to M7. Stopped.
+  A run stopped after iteration 0 wrote its report: all 10,496 markers
+  that give a box lie within x 20 to 100 um and y 100 to 200 um, along the
+  freed bus nets (tag_received_dw, tag_start_dw), and it then crashed in
+  the router's write-back (odb::dbITerm::setAccessPoint). With every other
+  wire held, the freed nets found no room where the first route had none.
+
+The script stays in the tree outside the flow, at the commit that records
+this run. The layout below is r22's as the flow built it, spot included.
+
+Whole sign-off
+==============
+
+``make signoff`` at bedd5ea on r22's final layout (no stage rebuilt, eight
+cores, 21:15 to about 01:55, the routing check last at 16,750 s), SIGNOFF
+FAIL:
+
+.. code-block:: text
+
+   pass   lock, size, structure, design, bench (18 items), coverage,
+          placement, crossings, grid, gatesim (24 items), rtl (7 items,
+          3,359 s), equiv, mutants, macros, parasitics, corners, power
+          (87.7 mW at TT), sdc, constrained, exceptions, ir, goals
+   n/a    frozen, antenna, rebuilt, levels, faults, record (35 figures
+          written to runs/signoff.csv, nothing to compare with)
+   open   electrical  slew over 320 ps on 108 pins at SS, 86 TT, 89 FF in
+                      each mode, worst u_apb_regs/u_settings_sync/_1588_/SE
+                      at 789 ps
+   fail   slack       setup func SS -76.7 ps on 93 of 75,513 endpoints
+                      (TNS -1,752 ps, u_reorder/skid_beat[1][0] to ram2
+                      wd_in[26]); scan_out[25] -11.1 ps; output hold at FF
+                      -0.7 ps at pcie_tx_data[17] (no row then); the two
+                      scan-link hold rows of r20 had nothing under them
+          clocks      core_clk port registers 97.9 ps from the mean at SS
+                      (101 of 551 over 44.4), 85.6 TT, 78.3 FF; eth_clk
+                      port registers 63.9 ps at SS (24 of 531 over 58.8,
+                      no row then); clock-pin slew 100.9 ps at TT on 43 of
+                      35,608 pins in both modes (shift had no row)
+          routing     26 shorts and 156 rule markers, all in the spot
+          drc         M4.S.2 (8) and V4.S.1-2-3 (3), in the spot
+          lvs         17 shorts between signal nets, in the spot
+
+The setup and scan_out figures equal the flow's final view to 0.1 ps. The
+project's own checks then ran in the same ``make signoff``: scan shift
+passes through all 32 chains (1,112 to 1,113 flops, 1,177 cycles), the
+X-check passes (225 core cycles), and the hold report passes in every mode
+and corner but func FF (-0.7 ps at pcie_tx_data[17], the output hold
+above); worst hold elsewhere +6.8 ps at SS, +0.1 ps in shift at FF. Hold
+buffers: 17,574, 5.18% of the standard-cell area (limit 10%). The clock
+report was still running when this record was written, and the SLVT share
+and final floorplan checks come after it.
+
+``signoff/pending`` now carries this run's figures and a row for each
+failing item, the spot's routing, DRC and LVS items included.
+
 Not done
 ========
 
-The repair of the route's one crowded spot, and the whole sign-off of
-r22's final layout (``make signoff``), which the layout of the present
-RTL still needs. No sign-off check has run on r22's layout, and the slew
-count at every corner, the port registers' spread and the hold buffers'
-share on the routed database were not read.
+A repair of the route's spot that leaves it clean (a wider window of freed
+nets, or a lower placement density there before the second global route),
+and a whole sign-off after it. The clock report, SLVT share and final
+floorplan check of this ``make signoff`` are not recorded here.

@@ -13,8 +13,9 @@ L-shaped outline whose northeast quarter belongs to the MAC and PCS.
 ![Placed block of run r15, cells coloured by unit, SRAMs dark grey, pins red](doc/layout_placed.png)
 ![Routed block of run r20, metal M2 to M7 of the GDS, grid straps included](doc/layout_routed.png)
 
-The design is **not signed off**, and no layout of the present RTL has been
-routed. Commit 70106c9 mends ten function faults: the digest (TD) of a
+The design is **not signed off**. Run r22 lays out the present RTL to GDS,
+and its whole sign-off reads SIGNOFF FAIL, with shorts in one spot of the
+route (below). Commit 70106c9 mends ten function faults: the digest (TD) of a
 TLP in the read splitter, the frame builder and the frame receiver; the ACK
 timer; STATUS in the first accesses after a core reset; sub-requests and an
 unsent frame at a link restart; a pcie_rx TLP cut by a restart; completions
@@ -37,16 +38,40 @@ a power-on during a link start, reads over two core resets and a power-on,
 and reads over three core resets of one end.
 
 Run r22 lays out the present RTL from a clean build folder to GDS
-(`runs/r22_three_resets.rst`). Its final database reads core_clk -76.7 ps
-at SS on 93 endpoints (TNS -1,763 ps), hold +1.9 ps at FF and +19.9 ps at
-SS, eth_clk +123.6 ps, and scan_out[25] -11.1 ps against its max delay,
-in the flow's view. The core_clk port registers spread 48.1 ps at the
-second global route (limit 44.4). Its detailed route (14 threads, 2 hours
-35 minutes) left 155 violations, 26 of them shorts, all in one spot of 30
-by 20 um where the completion builder's data path crosses the reorder
-unit's select logic (r20 left 3 at the same place). That spot needs a
-repair before the routing and DRC checks can pass. No sign-off check has
-run on r22's layout, and its whole sign-off is still to run.
+(`runs/r22_three_resets.rst`). Its detailed route (14 threads, 2 hours 35
+minutes) left 155 violations, 26 of them shorts, all in one spot of about
+15 by 10 um (x 48 to 63 um, y 162 to 172 um) where the tag_received_dw and
+tag_start_dw buses of the completion builder cross the reorder unit's
+select logic. Two repairs of that spot on the routed database were tried
+and stopped (the record says why); the script of the second,
+`flow/eco/spot_repair.py`, is not part of the flow and does not work yet.
+
+`make signoff` on r22's final layout (commit bedd5ea, no stage rebuilt)
+ran the whole sign-off to SIGNOFF FAIL in about 4 hours 40 minutes:
+
+- pass: lock, size, structure, design, bench (18 items), coverage,
+  placement, crossings, grid, gate-level simulation (24 items), rtl,
+  equiv, mutants, macros, parasitics, corners, power (87.7 mW at TT),
+  IR drop, sdc, constrained, exceptions, goals;
+- fail, the spot: routing (26 shorts and 156 rule markers), DRC (M4.S.2 8,
+  V4.S.1-2-3 3) and LVS (17 shorts between signal nets), all inside it;
+- fail or open, timing: setup at SS -76.7 ps on 93 of 75,513 endpoints
+  (TNS -1,752 ps), scan_out[25] -11.1 ps, output hold at FF -0.7 ps at
+  pcie_tx_data[17]; core_clk port registers 97.9 ps from their mean at SS
+  (limit 44.4), eth_clk port registers 63.9 ps (limit 58.8); clock-pin
+  slew 100.9 ps at TT on 43 pins (limit 60); slew over 320 ps on 108 pins
+  at SS (86 TT, 89 FF);
+- not applicable: frozen, antenna, rebuilt, levels, faults, record (its
+  figures are written to `runs/signoff.csv` for the next whole run).
+
+It failed rather than read OPEN because several items had no row in
+`signoff/pending` then (the spot's items, the output hold, the eth_clk
+port spread, clock slew in shift) and two hold rows of r20 had nothing
+under them; the rows now carry r22's figures. Own checks in the same run:
+scan shift through all 32 chains and the X-check pass; the hold report
+passes but at func FF (-0.7 ps, the output hold above), with 17,574 hold
+buffers at 5.18% of standard-cell area. The clock report, SLVT share and
+floorplan checks of that run are not recorded.
 
 The RTL comparison (rtl) that failed on r20's final layout passes on each
 of r20's databases up to the swap stage (placement to 5_3_eco), and on the
@@ -54,8 +79,9 @@ final database itself once the sign-off configuration gives the tools three
 times the time-outs (`patience = 12`, 995 s). The final database differs
 from 5_3_eco only by its filler cells.
 
-The figures below, and those of the table, are r20's, on the RTL of
-70106c9 without the power-on and three-reset mends.
+The paragraphs below are r20's, on the RTL of 70106c9 without the
+power-on and three-reset mends; the table gives r22's whole sign-off where
+it has a figure.
 
 Run r20 lays out the RTL of 70106c9 from synthesis to GDS with the
 committed flow (`runs/r20_function_mends.rst`). Its detailed route of nine iterations
@@ -120,18 +146,18 @@ failing under it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV | within 5% of 888.9 ps (-44 ps) at placement, 0 at sign-off | placement: -0.5 ps (bar met, r20); sign-off's slack check on r20's final layout: -62.1 ps at SS (40 endpoints, TNS -696 ps); open | r20; r20, `signoff run --only` at b430692 |
-| eth_clk setup at SS | as above, 1176.5 ps | met in sign-off's slack check; +157.5 ps at SS in the flow's final view | r20, `signoff run --only` at b430692; r20 final |
-| Hold at SS, TT, FF inside 10% of cell area | met | r20: met at SS and TT; at FF one scan link 0.0006 ns short in func and shift (open); hold buffers not yet counted on r20 (r17: 19,556, 5.80% of cell area) | r20, `signoff run --only` at b430692; r17 own hold report |
-| core_clk and eth_clk skew, insertion at SS | 80 ps, 350 ps | core_clk 209.5 ps, 458.1 ps (open); eth_clk 77.3 ps, 285.5 ps (met); core_clk port registers spread 101.1 ps (limit 44.4, open); clock-pin slew 162.0 ps at TT on 15 pins (limit 60, open) | r17, `make signoff` at 1f3b04f; own clock report beside it |
-| Slew at every pin | 320 ps | r20: 159 pins over at SS, 103 at TT, 101 at FF (open) | r20, `signoff run --only` at b430692 |
-| Scan chains | 32, balanced within one flop, lockup at each domain change | 32 chains of 1,112 to 1,113 flops, 2 lockups, no chain ending on a synchroniser's first stage; shift simulation through every chain passes on the final layout | r20 final (own checks) |
+| core_clk setup at SS, 5% OCV | within 5% of 888.9 ps (-44 ps) at placement, 0 at sign-off | placement: +0.4 ps (bar met, r22); sign-off: -76.7 ps at SS (93 endpoints, TNS -1,752 ps); open | r22 3_dpl; r22, `make signoff` at bedd5ea |
+| eth_clk setup at SS | as above, 1176.5 ps | met in sign-off's slack check; +123.6 ps at SS in the flow's final view | r22, `make signoff` at bedd5ea; r22 final |
+| Hold at SS, TT, FF inside 10% of cell area | met | met at SS and TT and in shift; at FF the output pcie_tx_data[17] misses by 0.7 ps (open); 17,574 hold buffers, 5.18% of standard-cell area | r22, `make signoff` at bedd5ea, with its own hold report |
+| core_clk and eth_clk skew, insertion at SS | 80 ps, 350 ps | r17: core_clk 209.5 ps, 458.1 ps (open); eth_clk 77.3 ps, 285.5 ps (met); r22: core_clk port registers 97.9 ps from their mean (limit 44.4, open), eth_clk port registers 63.9 ps (limit 58.8, open), clock-pin slew 100.9 ps at TT on 43 pins (limit 60, open) | r17 own clock report; r22, `make signoff` at bedd5ea |
+| Slew at every pin | 320 ps | 108 pins over at SS, 86 at TT, 89 at FF (open) | r22, `make signoff` at bedd5ea |
+| Scan chains | 32, balanced within one flop, lockup at each domain change | 32 chains of 1,112 to 1,113 flops, 2 lockups, no chain ending on a synchroniser's first stage; shift simulation through every chain passes on the final layout | r22, `make signoff` at bedd5ea (own checks) |
 | Starting utilization over the L | 53% | 52.9% at the start (r07); sign-off's utilisation of the final core 43.1% (cells 24,584 um2, SRAMs 11,324 um2, 83,776 um2 of core) | r07; r17, `make signoff` at 1f3b04f |
 | SLVT share of instances | at most 32% | 18.61% | r20 final (own check) |
-| Instances | about 50,000 (limit ceiling 100,000 cells) | 127,036 cells after synthesis, 163,741 instances on the final layout without fillers (not met: flop storage of 256-bit beats) | r20 |
-| Routing on M1 to M7 | no violation, no open, no short | r20: 3 markers, M3 spacing to VSS at one place in the reorder unit, no open net, no short (open) | r20, `signoff run --only` at b430692 |
-| DRC, LVS | clean | r20: DRC passes (3 of 3 items, 180 of 900 windows), LVS passes (7 of 7 items) | r20, `signoff run --only` at b430692 |
-| IR drop, power | 3%; at TT on the bench workload | 0.98% on VDD (6.9 mV), 0.96% on VSS; 87.9 mW | r20, `signoff run --only` at b430692 |
+| Instances | about 50,000 (limit ceiling 100,000 cells) | 127,033 cells after synthesis (r22), 163,741 instances on the final layout without fillers (not met: flop storage of 256-bit beats) | r22 sign-off (synthesis count); r20 (instances) |
+| Routing on M1 to M7 | no violation, no open, no short | 26 shorts and 156 rule markers in one spot at x 48 to 63 um, y 162 to 172 um; no open net (open) | r22, `make signoff` at bedd5ea |
+| DRC, LVS | clean | DRC: M4.S.2 8 and V4.S.1-2-3 3 markers in the same spot; LVS: 17 shorts between signal nets there (both open) | r22, `make signoff` at bedd5ea |
+| IR drop, power | 3%; at TT on the bench workload | IR drop passes; 87.7 mW | r22, `make signoff` at bedd5ea |
 | Egress line rate (`bench_egress_util_pct`) | at least 99% | 99.99% | `.ci/run` on a clean checkout of 40e103a |
 | Ingress line rate (`bench_ingress_util_pct`) | at least 99% | 99.71% | `.ci/run` on a clean checkout of 40e103a |
 | Completion latency, last reorder write to pcie_tx | at most 10 core cycles | 8.6 to 9.3 cycles | `.ci/run` on a clean checkout of 40e103a |
@@ -180,7 +206,7 @@ per-corner SPEF and the SDC views (integration notes, section 6).
 | `model/` | Python reference model and the Murphi protocol models |
 | `tests/` | model tests, the X-check and the formal proof of the frame store clear |
 | `constraints/` | SDC for the modes func and shift, and for the flow |
-| `flow/` | synthesis settings and one Tcl script per stage |
+| `flow/` | synthesis settings and one Tcl script per stage; `flow/eco/` holds a route repair script that no target runs |
 | `scripts/` | floorplan and scan check, hold, clock and SLVT reports, scan shift simulation, GDS writer, CI and sign-off drivers with their open-item judge, placement picture |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
