@@ -29,9 +29,13 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # the fourth took 23 minutes to 539. r17 and r19 ran iterations 0 to 6:
 # the last three took 1 to 3 minutes each, and r19 still ended at 26
 # violations, five of them shorts, so two more of that kind follow.
+# r20 ended iteration 8 at 3 violations and r22 at 155 (210, 165 and 155
+# after iterations 6 to 8, still falling), and every marker left fails the
+# sign-off's routing check. The late iterations take 1 to 4 minutes each
+# and the router stops by itself once none is left, so the bound is 16.
 set route_args [list \
   -output_drc $report_dir/5_2_route_drc.rpt \
-  -droute_end_iter 8 \
+  -droute_end_iter 16 \
   -verbose 1]
 
 detailed_route {*}$route_args
