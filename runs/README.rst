@@ -37,6 +37,7 @@ r19    34d6a34        GDS              -47.7 / 179.3    -892         +2.2 FF   4
 r20    70106c9        GDS              -62.1 / 157.5    -709         +2.1 FF   359       3       36,438     163,741
 r21    ae2eb8f        global route     -130.7 / 112.9   -2,958       -6.4 FF   313       n/a     36,420     n/a
 r22    7150b82        GDS              -76.7 / 123.6    -1,763       +1.9 FF   363       155     36,301     n/a
+r23    7150b82        GDS              -112.4 / 120.3   -1,236       +2.3 FF   310       0       36,533     n/a
 =====  =============  ===============  ===============  ===========  ========  ========  ======  =========  =========
 
 Area is standard-cell area, macros excluded (11,324 um2 for the nine SRAMs).
@@ -106,6 +107,11 @@ r22's timing is that of its final database in the flow's view, after the
 threshold swaps, on the RTL with the three-reset rule; its overflow is
 that of its second global route, and its DRC figure the detailed route's
 own count after iteration 8.
+r23's timing is that of its final database in the flow's view, on r22's
+RTL with the flow of 417e026 (a partial blockage over r22's route spot in
+global placement, the detailed route bounded at iteration 16); its
+overflow is that of its second global route, and its DRC figure the
+detailed route's own count, which reached 0 after iteration 8.
 
 Records:
 
@@ -149,6 +155,9 @@ Records:
 - ``r21_power_on_session.rst``: r21, the RTL with the power-on session
   rule, to its second global route; the RTL comparison of r20's layout
   stage by stage, and the sign-off's patience.
+- ``r23_spot_blockage.rst``: r23, r22's RTL with the route spot held
+  open in global placement, from a clean build to GDS; the detailed route
+  ends with no violation.
 - ``r22_three_resets.rst``: r22, the RTL with the three-reset rule, from
   a clean build to GDS with the detailed route at 14 threads, the stage
   times, and the one spot that the route left with 155 violations.

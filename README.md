@@ -11,11 +11,13 @@ block, `tarragon_peb`, in ASAP7 at 1.125 GHz, with nine SRAM macros and an
 L-shaped outline whose northeast quarter belongs to the MAC and PCS.
 
 ![Placed block of run r15, cells coloured by unit, SRAMs dark grey, pins red](doc/layout_placed.png)
-![Routed block of run r20, metal M2 to M7 of the GDS, grid straps included](doc/layout_routed.png)
+![Routed block of run r23, metal M2 to M7 of the GDS, grid straps included](doc/layout_routed.png)
 
-The design is **not signed off**. Run r22 lays out the present RTL to GDS,
-and its whole sign-off reads SIGNOFF FAIL, with shorts in one spot of the
-route (below). Commit 70106c9 mends ten function faults: the digest (TD) of a
+The design is **not signed off**. Run r23 lays out the present RTL to GDS
+with a detailed route that ends with no violation in the router's own
+check, but no sign-off check has run on its layout yet. The last whole
+sign-off, on run r22's layout of the same RTL, reads SIGNOFF FAIL, with
+shorts in one spot of the route (below). Commit 70106c9 mends ten function faults: the digest (TD) of a
 TLP in the read splitter, the frame builder and the frame receiver; the ACK
 timer; STATUS in the first accesses after a core reset; sub-requests and an
 unsent frame at a link restart; a pcie_rx TLP cut by a restart; completions
@@ -36,6 +38,18 @@ last two), and each of them failed on the RTL before its mend; the clear
 handshake has a formal proof, and the replay model covers core resets and
 a power-on during a link start, reads over two core resets and a power-on,
 and reads over three core resets of one end.
+
+Run r23 lays out the present RTL (r22's, commit 7150b82) from a clean
+build folder to GDS with the flow of commit 417e026
+(`runs/r23_spot_blockage.rst`). Global placement holds r22's route spot
+at 60% density with a partial blockage (cell area there 32% at detailed
+placement, against 59% in r22's route), and the detailed route may run to
+iteration 16. The route (14 threads, 2 hours 40 minutes) reached no
+violation after iteration 8 (r22: 155). Its final database reads, in the
+flow's view at SS, core_clk -112.4 ps (TNS -1,236 ps), eth_clk +120.3 ps,
+hold +2.3 ps at FF, and -35.9 ps against the scan_out max-delay bound.
+Neither the whole sign-off nor its routing, DRC and LVS checks have run
+on r23's layout, so the figures in the table below remain r22's.
 
 Run r22 lays out the present RTL from a clean build folder to GDS
 (`runs/r22_three_resets.rst`). Its detailed route (14 threads, 2 hours 35
